@@ -105,11 +105,19 @@ module rlu_ack_lane (
   end
 
   // distance of B or F from the log base
-  wire [47:0] distance = port_seq - base;
-  wire        behind = distance[47];
-  wire        near = ~behind & (distance[46:10] == 37'd0);
-  wire [9:0]  seq_offset = distance[9:0];
-  wire        ahead = ~behind & (~near | (seq_offset > log_end_offset));
+  // B is near when it lies less than 1024 above the base. Its upper bits are compared with the
+  // base's and with the base's plus one, selected by the borrow of the low 10 bits, and the sign
+  // comes from a comparator. This keeps a 48-bit carry chain out of the frontier loop.
+  wire [10:0] low_distance = {1'b0, port_seq[9:0]} - {1'b0, base[9:0]};
+  wire        low_borrow = low_distance[10];
+  wire [9:0]  seq_offset = low_distance[9:0];
+  wire [37:0] base_block_next = base[47:10] + 38'd1;
+  wire        same_block = port_seq[47:10] == base[47:10];
+  wire        next_block_of_base = port_seq[47:10] == base_block_next;
+  wire        near = low_borrow ? next_block_of_base : same_block;
+  wire        upper_borrow = port_seq[46:0] < base[46:0];
+  wire        behind = port_seq[47] ^ base[47] ^ upper_borrow;
+  wire        ahead = near ? (seq_offset > log_end_offset) : ~behind;
 
   // gap request check and clip
   wire [9:0] gap_count = port_bits[9:0];
