@@ -271,7 +271,6 @@ module rlu_catchup #(
   );
 
   always @(posedge output_clk) begin
-    rtx_last <= output_data[259];
     rtx_replica <= output_data[258:256];
     rtx_data <= output_data[255:0];
   end
@@ -281,11 +280,14 @@ module rlu_catchup #(
   always @(posedge clk) begin
     if (reset) begin
       rtx_valid <= 1'b0;
+      rtx_last <= 1'b0;
       outstanding <= 3'd0;
       count_rtx <= 1'b0;
     end else begin
       if (output_free)
         rtx_valid <= load_output;
+      if (load_output)
+        rtx_last <= output_data[259];
       outstanding <= outstanding + {2'd0, first_beat | second_beat} - {2'd0, transfer};
       count_rtx <= transfer & rtx_last;
     end
