@@ -43,30 +43,52 @@ if {$l_shape} {
   set notch_y $die_height
 }
 
-# utilization
+# utilization and Vt
 # The target holds for the routed block. After placement only the clock tree and the hold buffers
 # are still to come, which we take as 5% of cell area until a routed run measures it. A change of
 # 2.16 um (one macro grid step) in the die width moves the figure by about one point, so the check
-# allows 2 points either way.
+# allows 2 points either way. Fill and decap cells count for neither utilization nor Vt share.
+proc filler {master} { return [regexp {^(FILLER|DECAP)} [$master getName]] }
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
 set core [$block getCoreArea]
 set margin [um [expr {[$core xMin] - [$die xMin]}]]
 set core_area [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin) - ($die_width - $notch_x) * ($die_height - $notch_y)}]
 set macro_area 0.0
 set cell_area 0.0
+set cells 0
+set slvt_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[filler $master]} continue
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
+    continue
   }
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match TAPCELL* [$master getName]]} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt_cells }
 }
 set placed [expr {100.0 * ($macro_area + $cell_area) / $core_area}]
-set routed [expr {100.0 * ($macro_area + 1.05 * $cell_area) / $core_area}]
-result utilization [expr {abs($routed - 52.0) <= 2.0}] \
-  [format "%.1f%% placed, %.1f%% expected when routed (52 +/- 2); cells %.0f um2, macros %.0f um2, core %.0f um2" \
-    $placed $routed $cell_area $macro_area $core_area]
+if {$routed} {
+  result utilization [expr {abs($placed - 52.0) <= 2.0}] \
+    [format "%.1f%% routed (52 +/- 2); cells %.0f um2, macros %.0f um2, core %.0f um2" \
+      $placed $cell_area $macro_area $core_area]
+} else {
+  set expected [expr {100.0 * ($macro_area + 1.05 * $cell_area) / $core_area}]
+  result utilization [expr {abs($expected - 52.0) <= 2.0}] \
+    [format "%.1f%% placed, %.1f%% expected when routed (52 +/- 2); cells %.0f um2, macros %.0f um2, core %.0f um2" \
+      $placed $expected $cell_area $macro_area $core_area]
+}
+set slvt_share [expr {100.0 * $slvt_cells / $cells}]
+result "SLVT share" [expr {$slvt_share <= 35.0}] [format "%.1f%% of %d cells (at most 35%%)" $slvt_share $cells]
 
 # keep-outs: nothing in the notch, and no standard cell within 1.08 um of a macro
 set macro_halo 1.08
@@ -81,7 +103,7 @@ foreach inst [$block getInsts] {
   if {![$inst isPlaced]} continue
   set box [$inst getBBox]
   if {[um [$box xMax]] > $notch_x && [um [$box yMax]] > $notch_y} { lappend in_notch [$inst getName] }
-  if {[[$inst getMaster] isBlock]} continue
+  if {[[$inst getMaster] isBlock] || [filler [$inst getMaster]]} continue
   foreach macro $macro_boxes {
     if {[$box xMax] > [$macro xMin] - $halo && [$box xMin] < [$macro xMax] + $halo &&
         [$box yMax] > [$macro yMin] - $halo && [$box yMin] < [$macro yMax] + $halo} {
