@@ -226,7 +226,10 @@ module rlu_catchup #(
   genvar entry;
   generate
     for (entry = 0; entry < QUEUE; entry = entry + 1) begin : g_entry
-      wire         write = enqueue & (queue_tail == entry[1:0]);
+      // The entry at the tail is written on every arrival, also on a bypass, where it stays invalid.
+      // This keeps rtx_ready out of the gate enable, because its 470 ps input budget leaves too
+      // little time ahead of a gate that is clocked early for its 260 flops.
+      wire         write = arrive_valid & (queue_tail == entry[1:0]);
       wire         entry_clk;
       reg  [259:0] entry_data;
 
@@ -258,21 +261,17 @@ module rlu_catchup #(
     end
   end
 
-  // output register, gated on its loads
+  // output register
+  // It holds through a mux rather than a clock gate, because its load follows rtx_ready in the same
+  // cycle, and a gate would be clocked too early for that input's budget.
   wire load_output = from_queue | bypass;
   wire [259:0] output_data = from_queue ? queue_data[queue_head] : arrival;
-  wire output_clk;
 
-  rlu_clock_gate u_output_gate (
-    .clk       (clk),
-    .enable    (load_output),
-    .scan_en   (scan_en),
-    .gated_clk (output_clk)
-  );
-
-  always @(posedge output_clk) begin
-    rtx_replica <= output_data[258:256];
-    rtx_data <= output_data[255:0];
+  always @(posedge clk) begin
+    if (load_output) begin
+      rtx_replica <= output_data[258:256];
+      rtx_data <= output_data[255:0];
+    end
   end
 
   wire transfer = rtx_valid & rtx_ready;
