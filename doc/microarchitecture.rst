@@ -154,7 +154,11 @@ the port has been seen not to be a gap request. The replica's acks then flow
 at one every two cycles, and a second gap request waits with ready low until
 the first is granted.
 
-The lane works on offsets from the base. The ack's bits are cut at L when L
+The lane works on offsets from the base. Whether B lies within 1024 above the
+base is decided without a 48-bit subtraction, which was the placed critical
+path (run R03): the low 10 bits are subtracted, the upper 38 bits are compared
+with the base's and with the base's plus one, chosen by the borrow, and the
+sign of the distance comes from a comparator. The ack's bits are cut at L when L
 lies in B's block. Two first-zero searches over these bits run in parallel,
 one from B and one from f, and the 11-bit difference of B and f picks one.
 This gives h, the frontier that the ack alone reaches. The stored bits then
@@ -270,6 +274,15 @@ after the last one started. Reads are issued against five credits, the four
 entries of the retransmit queue and the ``rtx_*`` output register, counted
 from the read to the transfer on ``rtx_*``. That covers the five cycles from a
 read to the return of its credit, so the bus can carry a beat every cycle.
+
+The four queue entries are clock gated, and the entry at the tail is written
+on every arriving beat. On a bypass (empty queue, free output register) the
+beat goes straight to the output register and the entry it was written into
+stays invalid. This keeps ``rtx_ready`` out of the gate enables: each gate
+drives 260 flops and is clocked about 240 ps ahead of them, and the 470 ps
+input budget of ``rtx_ready`` left the first clock tree 174 ps short at the
+gates (run R05). The output register itself holds through a multiplexer for
+the same reason, since its load follows ``rtx_ready`` in the same cycle.
 
 Signals between the protocol units
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

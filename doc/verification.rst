@@ -433,7 +433,79 @@ Each check written for the other survivors was seen to fail on its mutant:
 * the parked replicas' acks on a port that stops taking beats once a
   request is parked,
 * ``BASE`` on a minimum tree that passes over context 7's read point,
-* ``ACK_AHEAD`` on every replica on a lost ahead check in replica 2.
+* ``ACK_AHEAD`` on every replica on a lost ahead check in replica 2,
+* the far acks of the ``errors`` run on a lane that takes every B whose low
+  10 bits lie at or above the base's as near, whatever its upper bits (the
+  mutant of the lane's new distance check at commit fd7b47a). With every
+  frontier held at the log base and 8 records in the log, each replica sends
+  on its own a selective ack 1029 above the base, which must set
+  ``ACK_AHEAD`` and leave its frontier alone, and one 2043 below the base,
+  which must move nothing, raise no error and release no commit. The acks go
+  one replica at a time, because a second replica setting ``ACK_AHEAD`` would
+  hide the first one's silence.
+
+Checks beyond the bench
+-----------------------
+
+Sign-off does not trace scan chains, look for unknowns after reset, or
+compare the flow's estimates with its own extraction, so the project has short
+checks of its own. Each was seen to fail on its case in ``tests/cases/``.
+
+==================================== =========================================== ==========================================
+Check                                What it runs                                Bad case that it rejects
+==================================== =========================================== ==========================================
+``scripts/scan_shift.py``            Icarus on the final netlist, ``scan_en``    ``scan_shift_crossed_chains.txt``: the
+                                     high, both clocks at 100 MHz                scan inputs at position 500 of chains 0
+                                                                                 and 2 exchanged
+``scripts/reset_xcheck.py``          Icarus, four-state, on the RTL and on the   ``reset_xcheck_cmt_valid_unreset.v``:
+                                     final netlist                               ``cmt_valid`` left out of the reset
+``scripts/check_floorplan.tcl``      utilization of the L, SLVT share, pin       ``floorplan_moved_macro.tcl`` and
+                                     sides, macros, keep-outs, chains, layers    ``floorplan_slvt_heavy.tcl``
+``scripts/rc_correlation.py``        wire delay after global route against the   ``rc_doubled_upper_resistance.tcl``:
+                                     sign-off SPEF at SS                         M4 to M7 resistance doubled
+``scripts/wns_correlation.py``       post-global-route WNS against sign-off's    ``wns_apart_*``: figures 49.6 ps apart
+                                     func WNS at SS
+==================================== =========================================== ==========================================
+
+The scan shift simulation shifts a pseudo-random pattern through all eight
+chains at once with the kit's cell models and our macro models. Every
+functional input is 0. Chain lengths and parities come from the chain report
+of the placed database, and the script first checks that the report lists
+eight chains and exactly the scan flops of the netlist. The run lasts the
+longest chain plus 64 cycles. Before each rising edge ``scan_out`` is strobed
+and compared with the bit shifted in ``length`` cycles earlier, complemented
+where the chain's parity is 1, and after the last edge every scan flop must
+hold the bit that its position calls for. A mismatch, an X or Z on
+``scan_out`` once its chain has filled, a chain count other than eight, or a
+run that does not reach its end fails. Gate-level runs use the kit's own
+clock gate model, because Icarus takes one module of a name, and the
+regular-threshold model of every cell, since the kit ships no others and the
+functions are equal.
+
+The reset check starts every register and memory at X, holds every valid and
+ready input low, and holds ``core_rst_n`` for 16 core cycles and ``cfg_rst_n``
+for 8 cfg cycles, the minimum lengths. For 200 core cycles, then through a
+write of ``CTRL.ENABLE`` and a read of ``STATUS``, and for 100 cycles after
+them, every control output must be 0 or 1 just before each ``core_clk`` edge:
+``in_tready``, ``live_valid``, ``live_last``, ``rtx_valid``, ``rtx_last``,
+each ``ackN_ready``, ``cmt_valid``, ``axil_awready``, ``axil_wready``,
+``axil_bvalid``, ``axil_arready``, ``axil_rvalid`` and ``irq``. Data and
+sideband outputs (``live_mask``, ``rtx_replica``, the AXI4-Lite responses'
+data) may stay X while their valid is low. It found ``rtx_last`` unknown at
+every edge, because it sat in the gated output register of ``rlu_catchup``
+without a reset. It is now reset. The check uses idle inputs only and does not
+try random traffic or resets longer than the minimum.
+
+The RC correlation times every signal net with one driver and more than
+20 um of routed wire twice at SS in the func mode: on the global-route
+database with the layer RC of the technology set-up, and on the routed
+database with the SPEF that the sign-off run extracted. A net's figure is the
+wire delay from its driver to its slowest load. It passes when 90% of the
+nets agree within 10%, and fails when fewer than 80% of the long nets can be
+matched between the two databases. The WNS correlation compares the first
+line of ``build/pnr/reports/grt_timing.txt`` (func mode, ``scan_en`` at 0, SS,
+global-route parasitics) with ``setup_slack_func_SS_ns`` from the sign-off
+report. Both must follow a whole sign-off run, whose folder every run empties.
 
 Running
 -------

@@ -716,6 +716,37 @@
       end
       settle("after ahead acks");
 
+      // acks 1024 or more from the base, with low bits inside the log
+      // Keep B's low 10 bits at or above the base's, because only then do the
+      // upper bits alone tell these acks apart from near ones. Each replica
+      // sends alone, so no other lane can raise ACK_AHEAD for it.
+      if (model.next_seq[9:0] > 10'd1000) begin
+        send_records(40);
+        settle("before far acks");
+      end
+      begin
+        seq_t base;
+        seq_t value;
+        replicas_manual();
+        base = model.next_seq;
+        send_records(8);
+        read_seq(REG_BASE_LO, value);
+        if (value != base)
+          fail($sformatf("far acks: BASE %0d, expected %0d", value, base));
+        for (int r = 0; r < REPLICAS; r++) begin
+          send_ack(r, base + 48'd1029, 64'hFFFF_FFFF_FFFF_FFFF);
+          scripts_drain();
+          check_error_bit(ERR_ACK_AHEAD, $sformatf("replica %0d acks 1029 above the base", r));
+          expect_frontier(r, base, $sformatf("replica %0d after an ack 1029 above the base", r));
+          send_ack(r, base - 48'd2043, 64'hFFFF_FFFF_FFFF_FFFF);
+          scripts_drain();
+          expect_no_commit(base, 40, $sformatf("replica %0d acks 2043 below the base", r));
+          expect_frontier(r, base, $sformatf("replica %0d after an ack 2043 below the base", r));
+          expect_register(REG_ERR_STATUS, 0, $sformatf("replica %0d acks 2043 below the base", r));
+        end
+      end
+      settle("after far acks");
+
       // W1C in the cycles of a stream of events keeps the bit
       replica_passive(5);
       repeat (500)
