@@ -13,7 +13,8 @@ STAGE := scripts/stage.sh
 RTL := rtl/*.v design.json
 PNR := build/pnr
 
-.PHONY: tech synth floorplan pdn gpl place picture check-floorplan check-tech \
+.PHONY: tech synth floorplan pdn gpl place cts-tree cts grt route final views picture check-floorplan check-tech \
+        check-routed scan-shift reset-xcheck rc-correlation wns-correlation check-cases check-cases-routed \
         bench function early model ci signoff clean
 
 # technology set-up from the installed kit
@@ -46,8 +47,47 @@ place: pdn
 	$(STAGE) place $(PNR)/3_place.odb "$(PNR)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_chains.tcl constraints/*.sdc build/tech/setup.tcl" \
 	  $(OPENROAD) flow/place.tcl
 
-picture: place
-	$(PYTHON_EXE) flow/layout_picture.py $(PNR)/3_place.def doc/layout.png 800
+# clock trees, then global and detailed routing
+SESSION := flow/session.tcl constraints/*.sdc build/tech/setup.tcl
+
+cts-tree: place
+	$(STAGE) cts-tree $(PNR)/4_1_tree.odb "$(PNR)/3_place.odb flow/cts.tcl $(SESSION)" \
+	  $(OPENROAD) flow/cts.tcl
+
+cts: cts-tree
+	$(STAGE) cts $(PNR)/4_cts.odb "$(PNR)/4_1_tree.odb flow/cts_repair.tcl $(SESSION)" \
+	  $(OPENROAD) flow/cts_repair.tcl
+
+grt: cts
+	$(STAGE) grt $(PNR)/5_1_grt.odb "$(PNR)/4_cts.odb flow/grt.tcl $(SESSION)" \
+	  $(OPENROAD) flow/grt.tcl
+
+route: grt
+	$(STAGE) route $(PNR)/5_2_route.odb "$(PNR)/5_1_grt.odb flow/drt.tcl $(SESSION)" \
+	  $(OPENROAD) flow/drt.tcl
+
+# fill, final database, DEF, netlists and GDS
+final: route
+	$(STAGE) final $(PNR)/6_final.odb "$(PNR)/5_2_route.odb flow/final.tcl $(SESSION)" \
+	  $(OPENROAD) flow/final.tcl
+	$(STAGE) gds $(PNR)/6_final.gds "$(PNR)/6_final.def flow/stream_gds.py" \
+	  $(PYTHON_EXE) flow/stream_gds.py $(PNR)/6_final.def $(PNR)/6_final.gds
+
+# hand-off views: abstract, netlist, SPEF, Liberty at SS and FF, flattened constraints
+VIEWS := build/views
+views: final
+	python3 flow/flatten_sdc.py constraints/rlu_func.sdc $(VIEWS)/rlu_func.sdc
+	python3 flow/flatten_sdc.py constraints/rlu_shift.sdc $(VIEWS)/rlu_shift.sdc
+	python3 flow/flatten_sdc.py --drop set_driving_cell constraints/rlu_func.sdc $(VIEWS)/model/rlu_func.sdc
+	$(STAGE) views-abstract $(VIEWS)/rlu.spef "$(PNR)/6_final.odb flow/views.tcl build/tech/setup.tcl" \
+	  env RLU_VIEW=abstract $(OPENROAD) flow/views.tcl
+	$(STAGE) views-SS $(VIEWS)/rlu_SS.lib "$(PNR)/6_final.odb $(VIEWS)/rlu.spef $(VIEWS)/model/rlu_func.sdc flow/views.tcl build/tech/setup.tcl" \
+	  env RLU_VIEW=SS $(OPENROAD) flow/views.tcl
+	$(STAGE) views-FF $(VIEWS)/rlu_FF.lib "$(PNR)/6_final.odb $(VIEWS)/rlu.spef $(VIEWS)/model/rlu_func.sdc flow/views.tcl build/tech/setup.tcl" \
+	  env RLU_VIEW=FF $(OPENROAD) flow/views.tcl
+
+picture: final
+	$(PYTHON_EXE) flow/layout_picture.py $(PNR)/6_final.def doc/layout.png 800
 
 check-floorplan: place
 	$(OPENROAD) scripts/check_floorplan.tcl
@@ -60,7 +100,7 @@ bench:
 	signoff run signoff/rlu.toml --only lock,design,bench --out build/signoff/bench
 
 function:
-	signoff run signoff/rlu.toml --only lock,design,bench,mutants,goals --out build/signoff/function
+	signoff run signoff/rlu.toml --only lock,design,bench,coverage,mutants,goals --out build/signoff/function
 
 early: place
 	signoff run signoff/rlu.toml --early $(PNR)/3_place.odb --out build/signoff/early
@@ -73,9 +113,45 @@ model:
 ci:
 	scripts/ci.sh
 
-# whole sign-off run
-signoff: place
-	signoff run signoff/rlu.toml --out build/signoff/rlu
+# own checks of what sign-off doesn't measure
+check-routed: final
+	env RLU_CHECK_DB=$(PNR)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+scan-shift: final
+	python3 scripts/scan_shift.py $(PNR)/6_final.v --report $(PNR)/reports/scan_chains.txt
+
+reset-xcheck: final
+	python3 scripts/reset_xcheck.py
+	python3 scripts/reset_xcheck.py --netlist $(PNR)/6_final.v --work build/reset_xcheck_gates
+
+# after a whole sign-off run, whose folder every run empties
+rc-correlation:
+	python3 scripts/rc_correlation.py --threads $(THREADS)
+
+wns-correlation:
+	python3 scripts/wns_correlation.py
+
+# every own check must fail on its bad case
+check-cases: place
+	openroad -no_init -no_splash -exit tests/cases/floorplan_moved_macro.tcl
+	if env RLU_CHECK_DB=$(PNR)/cases/floorplan_moved_macro.odb $(OPENROAD) scripts/check_floorplan.tcl; then exit 1; fi
+	openroad -no_init -no_splash -exit tests/cases/floorplan_slvt_heavy.tcl
+	if env RLU_CHECK_DB=$(PNR)/cases/floorplan_slvt_heavy.odb $(OPENROAD) scripts/check_floorplan.tcl; then exit 1; fi
+	if python3 scripts/reset_xcheck.py --case tests/cases/reset_xcheck_cmt_valid_unreset.v --work build/reset_xcheck_case; then exit 1; fi
+	if python3 scripts/wns_correlation.py --grt-timing tests/cases/wns_apart_grt_timing.txt --report tests/cases/wns_apart_report.json; then exit 1; fi
+
+check-cases-routed: final
+	if python3 scripts/scan_shift.py $(PNR)/6_final.v --report $(PNR)/reports/scan_chains.txt --case tests/cases/scan_shift_crossed_chains.txt --work build/scan_shift_case; then exit 1; fi
+	if python3 scripts/rc_correlation.py --layer-rc tests/cases/rc_doubled_upper_resistance.tcl --out build/corr/case --threads $(THREADS); then exit 1; fi
+
+# whole sign-off run from a clean checkout, then the own checks; each miss is listed in signoff/pending
+signoff: final views
+	status=0; \
+	signoff run signoff/rlu.toml --out build/signoff/rlu -j 8 || status=1; \
+	for target in check-routed scan-shift reset-xcheck rc-correlation wns-correlation; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf build/*
