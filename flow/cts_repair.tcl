@@ -13,9 +13,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design -slew_margin $::rlu_slew_margin -cap_margin $::rlu_cap_margin
 # After the tree about 800 endpoints miss setup by up to 55 ps, most of them port paths that lose
-# to the derates on 350 ps of insertion delay. Repair of every endpoint made no headway in 20 minutes
-# (run R05), so this stage works on the worst paths only and global routing repairs again.
-repair_timing -setup -setup_margin $::rlu_cts_setup_margin -repair_tns 0
+# to the derates on 350 ps of insertion delay. Setup repair with both corners loaded made no headway
+# in 20 minutes, also on the worst endpoint alone (run R05), so this stage repairs hold only and the
+# setup misses are left to the ECO stage.
 repair_timing -hold -hold_margin $::rlu_cts_hold_margin
 detailed_placement
 check_placement -verbose
@@ -27,7 +27,7 @@ file mkdir build/pnr/reports
 set report build/pnr/reports/cts_timing.txt
 set channel [open $report w]
 puts $channel "rlu after clock tree synthesis: SS and FF Liberty, propagated clocks, placement parasitics"
-puts $channel "setup margin $::rlu_cts_setup_margin ps, hold margin $::rlu_cts_hold_margin ps in repair\n"
+puts $channel "hold repair only, margin $::rlu_cts_hold_margin ps\n"
 foreach clock {core_clk cfg_clk} {
   foreach corner {SS FF} {
     puts $channel [format "mean arrival %s %s %.1f ps" $clock $corner [mean_clock_arrival $clock $corner]]

@@ -25,9 +25,8 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/pnr/reports/congestion_repair_design.rpt
 
-# timing repair
+# hold repair; setup is left to the ECO stage, as after the tree
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::rlu_grt_setup_margin
 repair_timing -hold -hold_margin $::rlu_grt_hold_margin
 global_route -start_incremental
 detailed_placement
@@ -44,7 +43,7 @@ estimate_parasitics -global_routing
 set report build/pnr/reports/grt_timing.txt
 set channel [open $report w]
 puts $channel "rlu after global routing and repair: SS and FF Liberty, propagated clocks, global-route parasitics"
-puts $channel "setup margin $::rlu_grt_setup_margin ps, hold margin $::rlu_grt_hold_margin ps in repair\n"
+puts $channel "hold repair only, margin $::rlu_grt_hold_margin ps\n"
 close $channel
 report_worst_slack -max -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
