@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Checks run on every landing: function, synthesis and placement through
+# Checks run on every landing: function and coverage, synthesis and placement through
 # global placement, early sign-off on the placed database, floorplan targets.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -33,7 +33,7 @@ for tool in signoff openroad yosys verilator iverilog python3 make; do
 done
 
 # function checks beside synthesis and placement
-( signoff run signoff/rlu.toml --only lock,design,bench,mutants,goals -j 6 --out build/signoff/function \
+( signoff run signoff/rlu.toml --only lock,design,bench,coverage,mutants,goals -j 6 --out build/signoff/function \
     > build/ci/function.log 2>&1; echo $? > build/ci/function.rc ) &
 function_job=$!
 
