@@ -13,8 +13,6 @@ file mkdir build/pnr/reports
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -output_drc build/pnr/reports/route_drc.rpt \
   -drc_report_iter_step 10 \
   -verbose 1
