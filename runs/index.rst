@@ -12,8 +12,16 @@ R01   ceb9dac    synth    +78 [1]   0            --         --   --           51
 R02   fa432df    place    -189.8    -391,236     not run    --   not run      60,051 cells, 50.4%
                           -100.3    -20,507      [2]                          at floorplan
 R03   596ad75    place    -9.3      -211.5       not run    --   not run      60,052 cells, 52.5%
+R04   6cbd523    place    -1.8      -3.0         not run    --   not run      58,440 cells, 52.1%
+R05   e9d8e5c    cts      -67.9     -11,244      -56.6 [3]  --   --           71,627 cells
+                 grt      -127.3    -42,742      +10.1      --   0            72,944 cells
+                 route    --        --           --         0    0            608,134 um of wire
+                 sign-off -180.3    -76,580      -8.8 (FF)  0    --           72,944 cells, 55.2%
 ===== ========== ======== ========= ============ ========== ==== ============ ===================
+
 
 [1] Ideal clocks and no wires, on the 12-context netlist of the same script.
 [2] The same placed database read with the corrected ``scan_en`` constraint,
 without new repair.
+[3] Hold at SS after the tree's hold repair, on the gated branches of the
+retransmit queue; repair on global-route parasitics cleared it.
