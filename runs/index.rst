@@ -25,3 +25,7 @@ R05   e9d8e5c    cts      -67.9     -11,244      -56.6 [3]  --   --           71
 without new repair.
 [3] Hold at SS after the tree's hold repair, on the gated branches of the
 retransmit queue; repair on global-route parasitics cleared it.
+
+``runs/signoff.csv`` holds the main figures of the last whole sign-off run
+(R05). It is written by ``signoff run signoff/rlu.toml --record`` and is not
+edited by hand.

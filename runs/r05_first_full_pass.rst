@@ -135,8 +135,14 @@ on the RTL and from the other starts.
 ``structure``, two constant and 88 unread ports that the interface defines as
 such (bit 0 of the AXI4-Lite responses, bits [125:112] of each ack beat, and
 address bits [1:0]). They are now listed under ``[[allow]]`` with their
-reasons. ``record`` had no row yet: a second whole run with ``--record``
-follows.
+reasons. ``record`` had no row yet.
+
+A second whole run on the same database, with those entries, the pending
+list and ``--record``, wrote ``runs/signoff.csv`` and ended::
+
+    PASS  structure    7 of 7 items passed, 63 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN rlu (not signed off): 22 passed; open: gatesim, ir, slack, clocks, electrical
 
 What passed, among others: routing (no router marker, no open, no short),
 drc on 96 of the die's 480 windows (65,473 markers in 16 rules that stock

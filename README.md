@@ -6,62 +6,114 @@ It takes each sequenced record from the sequencer core, keeps it in a
 their selective acks and gap requests, replays what they missed, and releases
 each record's commit, stamped with the chip's IEEE 1588 time, once a
 programmable quorum of replicas holds it. The block is flat, runs at
-1.0625 GHz on ASAP7 and has about 51,000 cells and seven SRAM macros on an
-L-shaped outline.
+1.0625 GHz on ASAP7 and has about 50,000 cells after synthesis and seven
+SRAM macros on an L-shaped outline.
 
-![Placed rlu](doc/layout.png)
+![Routed rlu](doc/layout.png)
 
-The picture shows the placed design of run R03 (see `runs/`).
+The picture shows the routed design of run R05 (see `runs/`).
 
-**Status: not signed off.** The design is placed on its floorplan. Clock
-tree, routing and the whole sign-off run are the next step, and every known
-miss is listed in `signoff/pending`.
+**Status: not signed off.** Run R05 took the frozen RTL to a routed GDS and
+ran the whole `signoff` configuration on it. The second whole run, with the
+pending list and `--record`, ends `SIGNOFF OPEN rlu (not signed off): 22
+passed; open: gatesim, ir, slack, clocks, electrical`. Every miss is listed
+in `signoff/pending` with its figure and cause, and is the next work.
+
+## RTL freeze
+
+The RTL is frozen at commit 6cbd523. After it, an RTL change needs a reason
+from a report, a review or a failing test. The last changes before the freeze
+(runs R04 and R05) were the ack lane's distance check, the reset of
+`rtx_last`, and the gate enables of the retransmit queue.
+
+The outline that puts the routed design of R05 at 52% is:
+
+| Figure | Value |
+|---|---|
+| Width x height (5:4) | 247.21 x 197.77 um |
+| Notch (north-east) | x above 160.69 um, y above 118.66 um (86.52 x 79.11 um) |
+| Bounding box | 48,892 um2 |
+| Core of the L (1.08 um margin) | 41,090 um2 |
+
+It is derived from the routed area of R05 (8,556 um2 of cells and taps and
+12,811 um2 of macros, so 21,367 um2 at 52%) with the floorplan check's own
+rule for the core. The tree and hold buffers of R05 are part of that area,
+and a better tree will need fewer of them, so the figure is an upper bound
+until the next pass measures it.
+
+The runs so far use the first cut of 240 x 192 um, on which the routed design
+sits at 55.2%. The next pass moves to the outline above. The outline is not
+yet among the limits in `signoff/rlu.limits.toml`, which is a locked copy
+that the project does not edit.
 
 ## Targets and results
 
-Figures come from the runs named in the last column. The bench figures are
-from `signoff run --only lock,design,bench,mutants,goals` at commit 596ad75;
-R01 to R03 are recorded in `runs/`.
+Figures come from the runs named in the last column, recorded in `runs/`.
+The bench, coverage and mutants figures are from `signoff run --only
+lock,design,bench,coverage,mutants,goals` on the frozen RTL.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C | 941.176 ps | placed WNS -9.3 ps, TNS -211.5 ps (ideal clocks, placement parasitics) | R03 |
-| Hold at SS and FF | 0 ps slack | not run: needs the clock tree | -- |
+| core_clk setup at SS, 0.63 V, 100 C | 941.176 ps | WNS -180.3 ps, 1,059 endpoints (no setup repair after the tree) | R05 sign-off |
+| Hold at SS and FF | 0 ps slack | -8.8 ps at FF, 29 endpoints | R05 sign-off |
 | Live latency, port to port | at most 5 cycles | 4 | bench `latency` |
 | Ack to its commit leaving | at most 12 cycles | 8 on the frontier lane, 12 through the bitmap pipeline | bench `latency` |
 | Records | one per two cycles | 2.0 cycles per record | bench `workload` |
 | Retransmit under full live load | a beat per two cycles | 1.0 cycle per beat | bench `workload` |
-| Cells | about 47,000 (ceiling 94,000) | 51,329 after synthesis, 8 catch-up contexts | R01 |
-| SLVT share | at most 35% of cells | 23.7% after synthesis, 20.0% placed | R01, R03 |
-| Utilization of the L | 52% routed | 52.5% placed, 53.4% expected when routed | R03 |
-| Static IR drop | at most 2% per rail | VDD 1.31%, VSS 1.10% at the floorplan, 0.63 V, estimated power | pdn stage at 41c7341 |
-| Mutants | 85% of 30, 70% of 20 | 96.7%, 90% | bench |
-| RC after global route against extraction | 10% on 90% of nets over 20 um | not run: needs routing | -- |
-| Post-global-route WNS against sign-off | within 25 ps | not run: needs routing | -- |
+| Cells | about 47,000 (ceiling 94,000) | 50,322 after synthesis, 72,944 routed (12,150 + 1,290 hold buffers) | R04, R05 |
+| SLVT share | at most 35% of cells | 16.2% routed | R05, `check_floorplan.tcl` |
+| Utilization of the L | 52% routed | 55.2% on the first cut, so the frozen outline is larger | R05, `check_floorplan.tcl` |
+| Static IR drop | at most 2% per rail | VDD 2.61%, VSS 3.16% with workload power | R05 sign-off |
+| Routing, DRC, LVS | clean | router 0 violations, routing check passed; drc passed (96 of 480 windows), lvs passed | R05 sign-off |
+| Coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | frozen RTL |
+| Mutants | 85% of 30, 70% of 20 | 96.7%, 90% | frozen RTL |
+| Scan shift through every chain | every bit | 8 chains, 6,568 flops, no mismatch on the final netlist | R05, `scan_shift.py` |
+| No unknown control output after reset | four-state | passed on the RTL and the final netlist | R05, `reset_xcheck.py` |
+| RC after global route against extraction | 10% on 90% of nets over 20 um | 10.0% of 6,150 nets within 10%: the global-route estimate gives a median 0.70 of sign-off's wire delay | R05, `rc_correlation.py` |
+| Post-global-route WNS against sign-off | within 25 ps | -127.3 ps against -180.3 ps, 53.0 ps apart | R05, `wns_correlation.py` |
 | Protocol models | clean, under 5 minutes each | both clean, 4 min 41 s together | `make model` |
 
 ## Open items
 
-- Clock trees, routing, GDS and the whole `signoff run` have not been run,
-  so no sign-off figure exists yet for timing with a built tree, hold, DRC,
-  LVS, power or IR from the workload. RTL freeze is not declared, and the
-  outline is still the first cut of 240 x 192 um.
-- Placed setup misses by 9.3 ps on the ack lanes' frontier loop (R03). It is
-  listed in `signoff/pending`.
-- Three mutants survive (29 of 30 and 18 of 20 are caught). `doc/verification.rst`
-  argues why each changes nothing the specification defines. The mutants
-  check could not try them for equivalence, because ABC stopped on an
-  assertion and the check reports a loop or a net with two drivers in the
-  design, which has not been traced yet.
-- Coverage passes (100% of lines, 99.3% of branches, at commit 41c7341) but
-  joins CI only at RTL freeze.
-- The scan shift simulation, the four-state Icarus run, and the checks of
-  layer RC and post-global-route WNS against sign-off are not written yet.
+- Setup is not repaired after the clock tree. Repair with both corners
+  loaded made no headway in 20 minutes, and with the slow corner alone it
+  reached -20.2 ps in 30 minutes (R05). The next pass needs a shorter tree
+  (365 ps of insertion costs the port paths their derates), larger clock gate
+  cells on the retransmit queue, and setup repair in a session of the slow
+  corner alone, then an ECO stage on the routed database.
+- The gated branches of the retransmit queue arrive up to 61 ps after the
+  mean: two port registers miss the 47 ps port skew limit, and one clock pin
+  has 126 ps of slew at TT against 60 ps.
+- Hold repair added 13,440 buffers, most on scan shift paths between branches
+  of unequal arrival. Sign-off still finds 29 hold misses of up to 8.8 ps.
+- The macros are clocked 60 to 142 ps ahead of the flops' mean against the
+  60 ps planned, because the choice of branch follows the measured delay,
+  which itself follows the wire to the chosen branch.
+- Layer RC after global route gives a median 0.70 of sign-off's wire delay,
+  so only 10% of the long nets agree within 10% and the post-global-route WNS
+  lies 53 ps above sign-off's. The per-layer RC of the technology set-up is
+  to be fitted to sign-off extraction.
+- Static IR is 2.61% on VDD and 3.16% on VSS with the workload's power,
+  against 1.31% and 1.10% estimated at the floorplan.
+- 111 pins break the 320 ps slew limit at SS, on the output port buffers.
+- The resets run fails in sign-off's gate-level simulation from random
+  starts, because the bench judges the AXI4-Lite response rule before the
+  cfg reset has acted.
+- The routed design sits at 55.2% of the first cut. The frozen outline is
+  given above and is not yet in the flow.
+- Three mutants survive (29 of 30 and 18 of 20 are caught).
+  `doc/verification.rst` argues why each changes nothing the specification
+  defines. The mutants check could not try them for equivalence, because ABC
+  stopped on an assertion and the check reports a loop or a net with two
+  drivers in the design, which has not been traced yet.
 - The protocol messages model is cut down to run within five minutes, and
-  `doc/protocol_model.rst` lists what it leaves out. Two of its rules rest on
-  reasoning only.
-- IR figures rest on the specification's estimated macro power and a cell
-  power estimate, not on the workload.
+  `doc/protocol_model.rst` lists what it leaves out.
+- Macro timing and power rest on the kit's typical-only SRAM views and the
+  specification's power estimates, so those figures are estimates. The kit
+  has no layout for the SRAM macros, so they are empty cells in the GDS and
+  sign-off checks them as black boxes.
+- Synthesis, floorplan and placement of R05 ran before the `scan_en`
+  multicycle correction and were not run again (see `runs/r05_first_full_pass.rst`).
 
 ## Using it
 
@@ -69,9 +121,9 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs `signoff run signoff/rlu.toml --only lock,design,bench,mutants,goals` beside
-the flow through global placement, then `signoff run --early` on the placed
-database and the floorplan check. Other targets:
+It runs `signoff run signoff/rlu.toml --only lock,design,bench,coverage,mutants,goals`
+beside the flow through global placement, then `signoff run --early` on the
+placed database and the floorplan check. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -79,10 +131,17 @@ database and the floorplan check. Other targets:
 | `make pdn` | floorplan, scan flops, power grid and static IR at the floorplan |
 | `make gpl` | global placement and scan stitching |
 | `make place` | detailed placement, repair and the placed timing report |
-| `make picture` | `doc/layout.png` from the placed database |
-| `make bench` | the testbench under `signoff` |
+| `make cts-tree`, `make cts` | clock trees, macro clock buffers and cfg_clk balance; then hold repair at SS and FF |
+| `make grt`, `make route` | global routing with hold repair; detailed routing on M2 to M7 |
+| `make final` | fill, final database, DEF, netlists and the GDS |
+| `make views` | LEF, Liberty at SS and FF, SPEF, netlist and flattened SDC under `build/views/` |
+| `make picture` | `doc/layout.png` from the final DEF |
+| `make check-routed`, `make scan-shift`, `make reset-xcheck` | the own checks on the final database and netlist |
+| `make rc-correlation`, `make wns-correlation` | the correlation checks, after a whole sign-off run |
+| `make check-cases` | every own check on its bad case, which must fail |
+| `make bench`, `make function` | the testbench, and the function checks of CI |
 | `make model` | the Murphi protocol models (outside CI, needs `rumur`) |
-| `make signoff` | the whole sign-off run |
+| `make signoff` | everything from a clean checkout to GDS and views, the whole sign-off run, then the own checks |
 
 Every stage keeps its database under `build/` and runs again only when the
 content of its inputs changes. `THREADS` sets the thread count (default 8).
@@ -100,12 +159,12 @@ counts as signed off.
 | Folder | Contents |
 |---|---|
 | `rtl/` | the Verilog RTL, one module per file |
-| `sim/` | simulation models of the SRAM macros and of the clock gate cell |
+| `sim/` | simulation models of the SRAM macros and of the clock gate cell, and the testbenches of the scan shift and reset checks |
 | `model/`, `tb/` | reference model and self-checking testbench |
 | `formal/` | Murphi models of the protocol and of the ack pipeline |
 | `constraints/` | SDC for the modes `func` and `shift`, and the flow's SDC |
-| `flow/` | technology set-up generator, synthesis, floorplan, power grid, scan and placement stages |
-| `scripts/` | stage runner, CI script and the floorplan check |
+| `flow/` | technology set-up generator, synthesis, floorplan, power grid, scan, placement, clock tree, routing, fill, GDS and view stages |
+| `scripts/` | stage runner, CI script, and the own checks (floorplan, scan shift, reset, RC and WNS correlation) |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface, microarchitecture, protocol model, verification plan and design review |
 | `runs/` | the table of runs and a record of each run that decided something |
