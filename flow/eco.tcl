@@ -1,0 +1,221 @@
+# Timing ECO of rlu on the routed database: sizing and buffers, then incremental detailed routing
+
+# steps
+# Setup is repaired with SS alone, since with both corners loaded it made no headway in 20 minutes
+# (run R05). Hold follows at SS and FF on the setup step's database, with setup protected.
+set step $::env(RLU_ECO_STEP)
+if {$step eq "setup"} {
+  set input build/pnr/5_2_route.odb
+  set spef build/pnr/eco/route.spef
+  set output build/pnr/5_3_eco_setup.odb
+  set ::env(RLU_CORNERS) SS
+} elseif {$step eq "hold"} {
+  set input build/pnr/5_3_eco_setup.odb
+  set spef build/pnr/eco/eco_setup.spef
+  set output build/pnr/5_3_eco.odb
+  set ::env(RLU_CORNERS) {SS FF}
+} else {
+  utl::error FLW 110 "RLU_ECO_STEP is '$step', not setup or hold"
+}
+
+# The ECO judges slack on extracted wires, which match sign-off, so hold keeps a small margin only.
+set eco_setup_iterations 200
+set eco_hold_margin 3
+
+read_db $input
+source flow/session.tcl
+set ::clock_tree_built 1
+read_flow_sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+file mkdir build/pnr/reports
+set report build/pnr/reports/eco_$step.txt
+set started [clock seconds]
+puts "ECO step $step on $input"
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+if {![grt::have_routes]} { utl::error FLW 111 "$input holds no global routes" }
+
+# The resizer's view of timing, in ps
+proc timing_figures {title} {
+  set channel [open $::report a]
+  puts $channel $title
+  foreach mode {all func} {
+    if {$mode eq "func"} { set_case_analysis 0 [get_ports scan_en] }
+    set lines [list [format "  %-4s setup WNS %8.1f ps, TNS %10.1f ps" $mode \
+      [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}]]]
+    if {"FF" in $::corners} {
+      lappend lines [format "  %-4s hold  WNS %8.1f ps, TNS %10.1f ps" $mode \
+        [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
+    }
+    foreach line $lines {
+      puts $channel $line
+      puts $line
+    }
+    if {$mode eq "func"} { unset_case_analysis [get_ports scan_en] }
+  }
+  close $channel
+}
+
+# parasitics
+# The wires are extracted in a session of their own (flow/eco_extract.tcl), because extraction drops
+# the router's patches from the database in memory. The resizer estimates the nets that it changes
+# from their global routes, and it keeps the extracted parasitics of every other net only with its
+# source set to detailed routing. The global-route estimate runs first because it builds the
+# router's net data. Without it, the first pin swap crashed in the router.
+estimate_parasitics -global_routing
+foreach corner $::corners { read_spef -corner $corner $spef }
+est::set_parasitics_src detailed_routing
+
+set channel [open $report w]
+puts $channel "rlu timing ECO, step $step, on $input"
+puts $channel "Liberty [join $::corners { and }], propagated clocks, $spef, global-route estimates on changed nets\n"
+close $channel
+timing_figures "before"
+
+# state before the edits
+# Each net is known by the ids of its pins, so that a pin swap or a moved load shows as a change.
+proc net_pins {net} {
+  set ids [lmap iterm [$net getITerms] { $iterm getId }]
+  foreach bterm [$net getBTerms] { lappend ids b[$bterm getId] }
+  return [lsort $ids]
+}
+set signal_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set signal_nets [$net getName] [net_pins $net]
+}
+set cells {}
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# repair
+set repair_start [clock seconds]
+if {$step eq "setup"} {
+  # Without -verbose, repair_timing -setup stopped on an assertion or a segmentation fault (R05's
+  # databases). The iteration cap keeps the nets to route again to a few hundred (280 on R05's).
+  repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations $eco_setup_iterations -verbose
+} else {
+  repair_hold $eco_hold_margin
+}
+set repair_time [expr {[clock seconds] - $repair_start}]
+timing_figures "after repair, before routing"
+
+# placement of new and resized cells alone
+proc footprint {master} { regsub {_ASAP7_75t_(R|L|SL)$} $master {} }
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells $name]} continue
+  if {[footprint [lindex [dict get $cells $name] 0]] ne [footprint [[$inst getMaster] getName]]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+global_route -start_incremental
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+global_connect
+
+# changed cells and nets
+# A swap between flavours of one cell keeps its footprint and pins, so its wires stay.
+set resized 0
+set flavour_swaps 0
+set inserted 0
+set changed_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $cells $name]} {
+    incr inserted
+    lappend changed_insts $inst
+    continue
+  }
+  lassign [dict get $cells $name] old_master location orient
+  if {$old_master ne $master} {
+    incr resized
+    if {[footprint $old_master] eq [footprint $master]} { incr flavour_swaps } else { lappend changed_insts $inst }
+  }
+  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} { lappend changed_insts $inst }
+}
+set removed [expr {[dict size $cells] - ([llength [$block getInsts]] - $inserted)}]
+
+set reroute {}
+foreach inst $changed_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set reroute [$net getName] $net }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $signal_nets $name] || [dict get $signal_nets $name] ne [net_pins $net]} {
+    dict set reroute $name $net
+  }
+}
+# The incremental global route already destroys the wires of the nets that it routes again (all of
+# them in the setup step of R05), so the loop below catches the rest.
+set destroyed 0
+dict for {name net} $reroute {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+global_route -end_incremental -congestion_report_file build/pnr/reports/congestion_eco_$step.rpt
+puts "ECO $step: $resized cells resized ($flavour_swaps of them flavour swaps), $inserted inserted,\
+  $removed removed, [dict size $reroute] nets to route again ($destroyed with wires destroyed)"
+
+# incremental detailed routing
+# The router still takes pin access and its first pass over the whole die: on R05's database, with 280
+# nets to route, pin access took 15 minutes at 4 threads and the first pass had reached 24 GB at a
+# fifth of the die when the machine ran out of memory.
+# It can also stop with DRT-1231 (a pin without an access point) on a net that was not touched. That
+# net's wires are destroyed too and the route runs again.
+set drc_report build/pnr/reports/eco_${step}_drc.rpt
+set route_start [clock seconds]
+set attempts 0
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
+  } message]
+  set log [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+  if {$pins eq "" || [incr attempts] > 3} { utl::error FLW 112 "detailed route stopped: $message" }
+  foreach {-> pin} $pins {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} { utl::error FLW 113 "DRT-1231 names $pin, which is not an instance pin" }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    puts "DRT-1231 on $pin: wires of [$net getName] destroyed"
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    dict set reroute [$net getName] $net
+  }
+}
+set route_time [expr {[clock seconds] - $route_start}]
+check_antennas -report_file build/pnr/reports/eco_${step}_antennas.txt
+
+# routing violations left
+if {![file exists $drc_report]} { utl::error FLW 114 "$drc_report was not written" }
+set channel [open $drc_report]
+set drc_count [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+
+set channel [open $report a]
+puts $channel ""
+puts $channel "cells resized     $resized ($flavour_swaps flavour swaps, wires kept)"
+puts $channel "cells inserted    $inserted"
+puts $channel "cells removed     $removed"
+puts $channel "nets routed again [dict size $reroute]"
+puts $channel "routing DRC after $drc_count"
+puts $channel [format "repair %d s, detailed route %d s, whole step %d s" $repair_time $route_time \
+  [expr {[clock seconds] - $started}]]
+close $channel
+
+write_db $output

@@ -1,0 +1,146 @@
+ECO stage: first trial on R05's routed database
+=============================================
+
+The ECO stage takes the detail-routed database, repairs the timing that is
+left by sizing and buffering, and routes the changed nets again. It runs in
+three kinds of session:
+
+====================== ==================================== ==========================
+Script                 Reads                                Writes
+====================== ==================================== ==========================
+``eco_extract.tcl``    a routed database                    its SPEF (one model, used
+                                                            at SS and FF)
+``eco_timing.tcl``     the database and its SPEF            ``eco_timing_NAME.txt``
+``eco.tcl`` setup      ``5_2_route.odb``, its SPEF, SS      ``5_3_eco_setup.odb``,
+                                                            ``eco_setup.txt``
+``eco.tcl`` hold       ``5_3_eco_setup.odb``, its SPEF,     ``5_3_eco.odb``,
+                       SS and FF                            ``eco_hold.txt``
+====================== ==================================== ==========================
+
+Setup is repaired with the slow corner alone, as after the tree and at global
+route. Hold is repaired with both corners and the HB delay cells alone
+(``repair_hold``), and setup is protected because ``-allow_setup_violations``
+is not given. In each ``eco.tcl`` session the resizer keeps the extracted
+parasitics of every net it leaves alone and estimates the nets it changes from
+their global routes. Cells whose footprint is unchanged are locked during
+legalisation, so only new and resized cells move, and a swap between Vt
+flavours keeps its wires.
+
+The trial ran on R05's ``5_2_route.odb`` (flow at e9d8e5c, 72,944 cells,
+routed clean) with the constraints and technology set-up of 739353b and the
+ECO scripts of branch dev-eco, at 4 threads. The committed ``eco.tcl``
+differs from the one run only in comments and report labels.
+
+Parasitics
+----------
+
+Three things failed on the way and decided the split into sessions:
+
+- ``extract_parasitics`` rewrites the routed wires in memory. On R05's
+  database it dropped every one of the router's 113,365 patches (``RECT``
+  entries), so a session that extracts must never write the database.
+- ``eco_timing.tcl`` stopped on a segmentation fault in ``Path::minMax``
+  (three times, once inside an extraction session). It kept a path from
+  ``find_timing_paths`` and read its slack after the next call, which frees
+  it. The script now reads each slack at once, but that version has not run.
+  In a session that reads the SPEF alone, ``report_worst_slack`` gives what
+  sign-off gave (func setup WNS -180.3 ps at SS, hold -9.2 ps at FF against
+  sign-off's -8.8 ps).
+- ``repair_timing`` on the SPEF alone crashed in its first pin swap, inside
+  the global router (``GlobalRouter::addDirtyNet``). The ``eco.tcl``
+  sessions therefore run ``estimate_parasitics -global_routing`` first, which
+  builds the router's net data, then ``read_spef`` at each corner, then
+  ``est::set_parasitics_src detailed_routing``. With that source, OpenROAD
+  26Q2 keeps the SPEF on untouched nets and re-estimates every changed net
+  from its incremental global route.
+
+With the slow corner alone the setup TNS reads -84,387 ps over 1,089
+endpoints. With both corners loaded it reads -69,771 ps over 1,034, at the
+same WNS. We have not found the cause, so the setup figures below are taken
+from the SS session only.
+
+Setup step
+----------
+
+``repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations 200
+-verbose`` worked on the worst endpoint each time. The resizer's own view
+(SPEF, plus global-route estimates on the nets it changed)::
+
+    Iter | Removed | Resized | Inserted | Cloned | Pin   |  WNS     |  StTNS    |  EnTNS   | Viol
+       0 |       0 |       0 |        0 |      0 |     0 | -180.332 | -121345.2 | -84387.2 | 1089
+     100 |       0 |      56 |       24 |      1 |    23 | -122.520 | -115077.2 | -70314.5 | 1089
+     200 |       0 |     117 |       47 |      1 |    44 | -111.254 | -113331.8 | -64502.6 | 1089
+   final |       0 |    1275 |       47 |      1 |    44 | -110.764 | -111434.2 | -61626.1 | 1056
+
+The final row is the resizer's last pass of Vt swaps. The script counted
+1,247 resized cells, of which 1,203 were swaps between Vt flavours and 44
+changed size. It also counted 48 inserted cells (47 buffers and one clone)
+and none removed. Legalisation moved 92 cells, at most 9.1 um, and 280 nets
+were left to route again.
+
+======================== ============== ==========================
+Setup at SS, func mode   Before (SPEF)  After repair, not routed
+======================== ============== ==========================
+WNS                      -180.3 ps      -110.8 ps
+TNS                      -84,387 ps     -61,626 ps
+Violating endpoints      1,089          1,056
+======================== ============== ==========================
+
+Loading, the figures, the 200 iterations and legalisation took about 11
+minutes. The "after" column is the resizer's estimate, not an extraction of
+new wires, because the route did not finish.
+
+The incremental global route had already destroyed the wires of all 280
+nets. The script's own pass over changed cells and nets found none left.
+Detailed routing then did not stay incremental in cost. It took pin access
+for all 37,310 groups (14 min 33 s), track assignment (44 s), and a first
+pass over the whole die::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 10% with 0 violations.
+        elapsed time = 00:03:02, memory = 10448.13 (MB).
+        Completing 20% with 0 violations.
+        elapsed time = 00:08:16, memory = 19144.18 (MB).
+
+The kernel then killed the session for lack of memory, at 24.2 GB resident
+after 34 minutes. Another flow's detailed route was running on the machine
+at the time. This is above the 16 GB that this work was allowed, so the
+route was not started again, and no ``5_3_eco_setup.odb`` exists.
+
+Hold step, trial without routing
+--------------------------------
+
+The hold step could not run on the setup result, so a copy of it that stops
+before detailed routing was run on ``5_2_route.odb`` and its SPEF (margin
+3 ps):
+
+======================== ============== ==========================
+Both corners, func mode  Before (SPEF)  After repair, not routed
+======================== ============== ==========================
+Hold WNS at FF           -9.2 ps        +3.0 ps
+Hold TNS                 -388 ps        0 ps
+Setup WNS at SS          -180.3 ps      -180.3 ps
+======================== ============== ==========================
+
+The resizer found 217 endpoints under the margin and reported 56 hold
+buffers (RSZ-0032). The script counted 210 new HB cells, so the resizer
+appears to count each chain of delay cells once. Legalisation moved 210 cells
+by at most 23.8 um, and 420 nets were left to route again. The session took
+4.5 minutes and 3.8 GB.
+
+Not checked
+-----------
+
+- ``eco_timing.tcl`` has not completed a run, so there is no
+  ``eco_timing_*.txt`` report.
+- No ECO database was routed, so there is no routing DRC count, antenna
+  report, extracted "after" timing or sign-off run. The retry on DRT-1231 in
+  ``eco.tcl`` has never been exercised.
+- The hold step has not run on a setup result. The trial above was on the
+  unrepaired database.
+- ``final.tcl`` has not read an ECO database.
+- The 1,203 Vt swaps move cells to faster flavours, most of them to SLVT. The
+  share of SLVT after the ECO has not been counted against the 35% that the
+  set-up allows.
+- The cause of the differing setup TNS with one or two corners loaded is not
+  known.
