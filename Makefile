@@ -13,7 +13,7 @@ STAGE := scripts/stage.sh
 RTL := rtl/*.v design.json
 PNR := build/pnr
 
-.PHONY: tech synth floorplan pdn gpl place cts-tree clock-report cts-setup cts grt-setup grt route final views picture check-floorplan check-tech \
+.PHONY: tech synth floorplan pdn gpl place cts-tree clock-report cts-setup cts grt-setup grt route eco final views picture check-floorplan check-tech \
         check-routed scan-shift reset-xcheck rc-correlation wns-correlation check-cases check-cases-routed \
         bench function early model ci signoff clean check-views-case
 
@@ -78,6 +78,26 @@ route: grt
 	$(STAGE) route $(PNR)/5_2_route.odb "$(PNR)/5_1_grt.odb flow/drt.tcl $(SESSION)" \
 	  $(OPENROAD) flow/drt.tcl
 
+# timing ECO on the routed database: setup at SS, then hold at SS and FF, each on extracted wires with
+# incremental routing, saved as 5_3_eco.odb; final still takes the routed database until an ECO
+# database has been through sign-off
+ECO := build/pnr/eco
+eco: route
+	$(STAGE) eco-rc-route $(ECO)/route.spef "$(PNR)/5_2_route.odb flow/eco_extract.tcl" \
+	  env RLU_ECO_INPUT=$(PNR)/5_2_route.odb RLU_ECO_SPEF=$(ECO)/route.spef $(OPENROAD) flow/eco_extract.tcl
+	$(STAGE) eco-timing-route $(PNR)/reports/eco_timing_route.txt "$(PNR)/5_2_route.odb $(ECO)/route.spef flow/eco_timing.tcl $(SESSION)" \
+	  env RLU_ECO_INPUT=$(PNR)/5_2_route.odb RLU_ECO_SPEF=$(ECO)/route.spef RLU_ECO_REPORT=$(PNR)/reports/eco_timing_route.txt $(OPENROAD) flow/eco_timing.tcl
+	$(STAGE) eco-setup $(PNR)/5_3_eco_setup.odb "$(PNR)/5_2_route.odb $(ECO)/route.spef flow/eco.tcl $(SESSION)" \
+	  env RLU_ECO_STEP=setup $(OPENROAD) flow/eco.tcl
+	$(STAGE) eco-rc-setup $(ECO)/eco_setup.spef "$(PNR)/5_3_eco_setup.odb flow/eco_extract.tcl" \
+	  env RLU_ECO_INPUT=$(PNR)/5_3_eco_setup.odb RLU_ECO_SPEF=$(ECO)/eco_setup.spef $(OPENROAD) flow/eco_extract.tcl
+	$(STAGE) eco $(PNR)/5_3_eco.odb "$(PNR)/5_3_eco_setup.odb $(ECO)/eco_setup.spef flow/eco.tcl $(SESSION)" \
+	  env RLU_ECO_STEP=hold $(OPENROAD) flow/eco.tcl
+	$(STAGE) eco-rc $(ECO)/eco.spef "$(PNR)/5_3_eco.odb flow/eco_extract.tcl" \
+	  env RLU_ECO_INPUT=$(PNR)/5_3_eco.odb RLU_ECO_SPEF=$(ECO)/eco.spef $(OPENROAD) flow/eco_extract.tcl
+	$(STAGE) eco-timing $(PNR)/reports/eco_timing_eco.txt "$(PNR)/5_3_eco.odb $(ECO)/eco.spef flow/eco_timing.tcl $(SESSION)" \
+	  env RLU_ECO_INPUT=$(PNR)/5_3_eco.odb RLU_ECO_SPEF=$(ECO)/eco.spef RLU_ECO_REPORT=$(PNR)/reports/eco_timing_eco.txt $(OPENROAD) flow/eco_timing.tcl
+
 # fill, final database, DEF, netlists and GDS
 final: route
 	$(STAGE) final $(PNR)/6_final.odb "$(PNR)/5_2_route.odb flow/final.tcl $(SESSION)" \
@@ -133,7 +153,7 @@ bench:
 	signoff run signoff/rlu.toml --only lock,design,bench --out build/signoff/bench
 
 function:
-	signoff run signoff/rlu.toml --only lock,design,bench,coverage,mutants,goals --out build/signoff/function
+	signoff run signoff/rlu.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 early: place
 	signoff run signoff/rlu.toml --early $(PNR)/3_place.odb --out build/signoff/early
@@ -182,7 +202,7 @@ check-cases-routed: final
 # whole sign-off run from a clean checkout, then the own checks; each miss is listed in signoff/pending
 signoff: final views
 	status=0; \
-	signoff run signoff/rlu.toml --out build/signoff/rlu -j 8 || status=1; \
+	signoff run signoff/rlu.toml --out build/signoff/rlu -j 8 --record || status=1; \
 	for target in check-routed scan-shift reset-xcheck rc-correlation wns-correlation; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \

@@ -5,22 +5,29 @@ One row per run that reached a stage. WNS and TNS are setup at SS from the
 stage's own report, with placement parasitics before routing. Hold is judged
 only once the clock tree is built.
 
-===== ========== ======== ========= ============ ========== ==== ============ ===================
-Run   Commit     Stage    WNS (ps)  TNS (ps)     Hold (ps)  DRC  Overflow     Cell area, util.
-===== ========== ======== ========= ============ ========== ==== ============ ===================
-R01   ceb9dac    synth    +78 [1]   0            --         --   --           51,329 cells
-R02   fa432df    place    -189.8    -391,236     not run    --   not run      60,051 cells, 50.4%
-                          -100.3    -20,507      [2]                          at floorplan
-R03   596ad75    place    -9.3      -211.5       not run    --   not run      60,052 cells, 52.5%
-R04   6cbd523    place    -1.8      -3.0         not run    --   not run      58,440 cells, 52.1%
-R05   e9d8e5c    cts      -67.9     -11,244      -56.6 [3]  --   --           71,627 cells
-                 grt      -127.3    -42,742      +10.1      --   0            72,944 cells
-                 route    --        --           --         0    0            608,134 um of wire
-                 sign-off -180.3    -76,580      -8.8 (FF)  0    --           72,944 cells, 55.2%
-R06   3f6ac50    place    -26.9     -2,647       not run    --   not run      59,922 cells, 49.5%
-                 cts      -81.5     -14,677      -19.1      --   --           2,590 hold buffers
-                 grt      -125.4    -34,401      +10.0      --   0            64,754 cells, 51.0%
-===== ========== ======== ========= ============ ========== ==== ============ ===================
+=== ======= ======== ========= ======== ========= === ======== ===================
+Run Commit  Stage    WNS (ps)  TNS (ps) Hold (ps) DRC Overflow Cell area, util.
+=== ======= ======== ========= ======== ========= === ======== ===================
+R01 ceb9dac synth    +78 [1]   0        n/a       n/a n/a      51,329 cells
+R02 fa432df place    -189.8    -391,236 not run   n/a not run  60,051 cells, 50.4%
+                     -100.3    -20,507  [2]                    at floorplan
+R03 596ad75 place    -9.3      -211.5   not run   n/a not run  60,052 cells, 52.5%
+R04 6cbd523 place    -1.8      -3.0     not run   n/a not run  58,440 cells, 52.1%
+R05 e9d8e5c cts      -67.9     -11,244  -56.6 [3] n/a n/a      71,627 cells
+            grt      -127.3    -42,742  +10.1     n/a 0        72,944 cells
+            route    n/a       n/a      n/a       0   0        608,134 um of wire
+            sign-off -180.3    -76,580  -8.8 (FF) 0   n/a      72,944 cells, 55.2%
+R06 3f6ac50 place    -26.9     -2,647   not run   n/a not run  59,922 cells, 49.5%
+            cts      -81.5     -14,677  -19.1     n/a n/a      2,590 hold buffers
+            grt      -125.4    -34,401  +10.0     n/a 0        64,754 cells, 51.0%
+R07 739353b cts      -53.9     -11,092  +14.3     n/a n/a      R06's placement
+            grt      -131.9    -35,070  +9.8      n/a 0        64,585 cells, 51.0%
+            route    n/a       n/a      n/a       0   0        591,301 um of wire
+            sign-off @S        @T       @H        @D  n/a      @C
+R08 b8fb6c7 place    -71.9 [4] -30,694  not run   n/a not run  62,047 cells
+            cts      -111.6    -39,208  +14.6     n/a n/a      n/a
+            grt      -94.5     -32,518  +6.0      n/a 0        66,191 cells, 51.4%
+=== ======= ======== ========= ======== ========= === ======== ===================
 
 
 [1] Ideal clocks and no wires, on the 12-context netlist of the same script.
@@ -32,6 +39,11 @@ the cell area column gives the placed utilization of the L, and hold buffers are
 
 [3] Hold at SS after the tree's hold repair, on the gated branches of the
 retransmit queue; repair on global-route parasitics cleared it.
+
+[4] From R08 the placement estimate's signal wire RC is scaled by 1.25 for the
+global router's detours and vias, so placed and tree figures read about as
+global route does and are not comparable with the rows above. R07 and R08
+are recorded in ``runs/r07_route.rst``; R08 was judged at global route only.
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
 (R05). It is written by ``signoff run signoff/rlu.toml --record`` and is not

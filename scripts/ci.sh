@@ -33,7 +33,8 @@ for tool in signoff openroad yosys verilator iverilog python3 make; do
 done
 
 # function checks beside synthesis and placement
-( signoff run signoff/rlu.toml --only lock,design,bench,coverage,mutants,goals -j 6 --out build/signoff/function \
+# The goals include die_area_um2, which only a layout measures, so the whole sign-off run judges them.
+( signoff run signoff/rlu.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function \
     > build/ci/function.log 2>&1; echo $? > build/ci/function.rc ) &
 function_job=$!
 
