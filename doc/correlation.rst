@@ -127,15 +127,41 @@ way and lies 4.2 ps from sign-off's, where it was 18.9 ps away. Sign-off's figur
 are from R05's routed database, which holds the same netlist as its global
 route.
 
-What these figures show
------------------------
+The independent test
+--------------------
 
-The fit was made and measured on the same run, R05. The results above show
-how well the factors describe that one design, not how well they will predict
-another, and R05's layout differs from the next in outline and in the repair
-after the tree. The independent test is the next routed run, R06, with
-``make rc-correlation`` and ``make wns-correlation`` against its own sign-off.
-It has not been made yet.
+The fit was made and measured on the same run, R05, so the figures above
+show how well the factors describe that one design. Run R07 (flow at commit
+739353b) is the first routed run made with the fitted set-up, on the frozen
+outline, with another tree and another repair. ``make rc-correlation`` and
+``make wns-correlation`` compared its ``5_1_grt.odb`` with its own sign-off:
+
+====== ====== ============ ==========
+Layer  Nets   Median ratio Within 10%
+====== ====== ============ ==========
+M2     644    1.151        28.1%
+M3     2,056  1.004        45.6%
+M4     2,110  1.025        44.1%
+M5     824    1.010        38.6%
+M6     1,227  0.979        34.6%
+M7     82     0.952        24.4%
+All    6,943  1.015        40.5%
+====== ====== ============ ==========
+
+The 10th and 90th percentiles are 0.81 and 1.39, so the medians held and
+the spread is what it was on R05. Global-route WNS was -131.9 ps at SS and
+sign-off's -116.6 ps, 15.3 ps apart, within the limit of 25 ps. The fitted
+set-up now errs on the slow side, since the routed wires of R07 are shorter
+than its global routes in the worst paths.
+
+The placement estimate had its own error, which R07 showed. Its signal wires
+use the mean of the fitted M2 to M7 figures along Steiner trees, and the
+same netlist read -53.9 ps at SS with that estimate and -134.5 ps once
+globally routed. Timing R07's global-route database with the placement
+estimate scaled by a factor matched global route at about 1.25 (-99.1 ps at
+1.15 and -139.2 ps at 1.3, against -131.9 ps), which stands for the global
+router's detours and vias. From run R08 the set-up scales the placement
+estimate by 1.25.
 
 The target share of 90% of nets within 10% is not met, and per-layer factors
 can't meet it. They have moved each layer's median to within 2% of 1 (7% on

@@ -123,10 +123,9 @@ L, so they end 1.08 um short of the die edges and of the notch. The kit gives
 M8 and M9 no resistance, so the block's IR analysis takes 0.01 kohm/um for
 both.
 
-At the routed sign-off of R05 (first-cut outline of 240 x 192 um, same pad
-rule), static IR was 2.61% on VDD and 3.16% on VSS against a limit of 2%.
-The grid may still be strengthened before sign-off, so the straps above
-describe the committed flow, not a final grid.
+At the routed sign-off of R07 on this outline, static IR was 0.96% on VDD
+and 1.67% on VSS at 88.6 mW, against a limit of 2%. The first cut of R05,
+with the grid before it was strengthened, read 2.61% and 3.16%.
 
 Clocks
 ------
@@ -149,9 +148,9 @@ Inside, both trees start at the south-edge pins. The tree stage brings
 cfg_clk's mean register arrival within 15 ps of core_clk's (half the 30 ps
 the specification allows) with a chain of clock buffers at its root, and
 hangs every macro clock pin on its own buffer so that the macros are clocked
-60 ps ahead of the flops' mean. In R05 the mean arrivals at SS were 364.8 ps
-(core_clk) and 374.9 ps (cfg_clk), and the macros ended 60 to 142 ps ahead of
-the flops' mean rather than 60 ps.
+60 ps ahead of the flops' mean. At R07's sign-off the mean arrivals were
+312.8 ps (core_clk) and 324.3 ps (cfg_clk) at SS, 249.1 and 252.2 ps at TT,
+and 216.3 and 213.3 ps at FF, with 37.9 ps of port skew.
 
 Resets
 ------
@@ -194,7 +193,7 @@ location after global placement, so chain lengths change from run to run.
 * Each scan flop passes on its inverted output (QN), so a chain of odd length
   inverts what is shifted in.
 
-In R05, chains 0 to 6 were on core_clk with 923 or 924 flops each, and chain
+In R07, chains 0 to 6 were on core_clk with 923 or 924 flops each, and chain
 7 on cfg_clk with 103 flops, 6,568 in all. Chains 1, 3, 5 and 7 inverted.
 
 Port budgets
@@ -203,7 +202,7 @@ Port budgets
 Each budget is the time taken outside the block, counted from the clock's mean
 arrival at the block's registers. The constraints refer every delay to the
 clock pin of the register nearest that mean. A chip-level path therefore sees
-the block's own insertion delay (about 365 ps at SS in R05) between the clock
+the block's own insertion delay (about 313 ps at SS in R07) between the clock
 pin and the reference. Every input is driven by a BUFx4_ASAP7_75t_R, every
 output drives 10 fF, and every minimum delay is 0.
 
@@ -259,11 +258,10 @@ What the views leave out:
   kit has no SRAM power.
 * The kit has no layout for the SRAM macros, so they are empty cells in the
   GDS.
-* The abstract written in R05 is the bounding box (``SIZE 240 BY 192``
-  on the first cut) with an obstruction over all of it on every layer from
-  M1 to M9, the notch included. Until the abstract follows the L, the chip
-  must cut the notch out of it by hand to place the time unit there.
+* The abstract blocks the L on every layer and leaves the notch open, and
+  the readback checks that (``make views``).
 * The flattened constraints still source the sign-off tool's
   ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, so they read only where
   that tool is installed.
-* The views of R05 were written but never read back by a chip-level run.
+* The views of R07 were read back by each consuming tool, but never by a
+  chip-level run. R07 is not signed off (see the README).

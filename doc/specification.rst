@@ -230,15 +230,27 @@ with the fitted set-up) rather than with the platform's default of
 balanced to it within 30 ps, so the paths between the clocks see no more skew
 than any other. The tree stage aims at 15 ps, half the allowance: it measures
 the delay of one clock buffer at the root of ``cfg_clk`` and adds as many as
-bring the two mean arrivals at SS together (12 in R05, which left cfg_clk
-10 ps behind). Registers on port paths stay within 5% of the period of the
+bring its mean arrival at SS up to 8 ps after core_clk's without passing it,
+then swaps the chain's buffers from SLVT to LVT one at a time until the mean
+lies within 3 ps of that. The chain speeds up more from SS to FF than the
+core_clk tree, so balanced at SS alone it came 18 ps early at FF (R07); the
+late aim centres the three corners (R08's tree: +13.5, +3.7 and -2.9 ps at
+SS, TT and FF). Registers on port paths stay within 5% of the period of the
 mean clock arrival.
+
+The 49 registers of ``u_ingress.log_end`` are clocked 30 ps ahead of the mean
+from a leaf buffer of their own. They launch the worst setup paths of the
+block, into every ack lane's ``frontier`` and the bitmap's flags, and their
+own inputs come from themselves and the record handshake, which have room.
+The 30 ps stays within the port register allowance above.
 
 The macro clock pins are taken off the tree before it is built, and each is
 hung on a clock buffer of its own, fed from the free ``core_clk`` branch whose
 arrival and distance suit best, so that it is clocked about 60 ps before the
 flops' mean. The choice is made again three times from the measured delay
-(in R05 the macros ended 60 to 142 ps ahead). The macros need
+(in R05 the macros ended 60 to 142 ps ahead). A macro that still lands more
+than 8 ps early gets a small clock buffer in series ahead of its own, which
+R07's tree lacked (``hdr_bank0`` ended 81.8 ps ahead there). The macros need
 50 ps of hold at every corner, and at FF a flop's own clock-to-Q falls short
 of that, so without the early clock every macro input would need a chain of
 hold buffers. The reason and the figures are in `SRAM paths`_.

@@ -23,7 +23,7 @@ R06 3f6ac50 place    -26.9     -2,647   not run   n/a not run  59,922 cells, 49.
 R07 739353b cts      -53.9     -11,092  +14.3     n/a n/a      R06's placement
             grt      -131.9    -35,070  +9.8      n/a 0        64,585 cells, 51.0%
             route    n/a       n/a      n/a       0   0        591,301 um of wire
-            sign-off @S        @T       @H        @D  n/a      @C
+            sign-off -116.6    -27,120  -1.0 (FF) 0   n/a      64,585 cells, 51.0%
 R08 b8fb6c7 place    -71.9 [4] -30,694  not run   n/a not run  62,047 cells
             cts      -111.6    -39,208  +14.6     n/a n/a      n/a
             grt      -94.5     -32,518  +6.0      n/a 0        66,191 cells, 51.4%
@@ -46,5 +46,5 @@ global route does and are not comparable with the rows above. R07 and R08
 are recorded in ``runs/r07_route.rst``; R08 was judged at global route only.
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
-(R05). It is written by ``signoff run signoff/rlu.toml --record`` and is not
+(R07, at commit b2ad062). It is written by ``signoff run signoff/rlu.toml --record`` and is not
 edited by hand.

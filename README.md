@@ -11,17 +11,19 @@ SRAM macros on an L-shaped outline.
 
 ![Routed rlu](doc/layout.png)
 
-The picture is painted from the routed DEF of run R05 (see `runs/`), on the first cut.
+The picture is painted from the routed DEF of run R07 (`runs/r07_route.rst`),
+on the frozen outline. The inset shows 4.5 x 3.7 um of cells and wires.
 
-**Status: not signed off.** Run R05 took the frozen RTL to a routed GDS on
-the first cut and ran the whole `signoff` configuration on it, which ended
-`SIGNOFF OPEN rlu (not signed off)`. Run R06 moves to the frozen outline
-with layer RC fitted to sign-off extraction, a stronger power grid, a new
-clock tree, scan chains stitched again after the tree, delay cells for hold
-and setup repair at SS, and has reached global route with no overflow, setup
-at -125.4 ps and hold at +10.0 ps. It has not been routed or signed off.
-Every miss is listed in `signoff/pending` with its figure, run and cause.
-Only `SIGNOFF PASS` from `signoff` is signed off.
+**Status: not signed off. Release 1.0 is made from the best routed database,
+with the misses listed below.** Run R07 took the frozen RTL through detailed
+routing on the frozen outline, and the whole `signoff` configuration on it,
+at commit b2ad062 with the lock compared, ended `SIGNOFF OPEN rlu (not
+signed off)`. Setup misses at SS by 116.6 ps on the ack lanes' distance
+check, and four small misses remain (output setup, hold, data slew and one
+clock pin's slew). IR, port skew, TT setup, DRC, LVS, the die area goal,
+gate-level simulation, coverage and mutants pass. Every miss is listed in
+`signoff/pending` with its figure, run and cause. Only `SIGNOFF PASS` from
+`signoff` is signed off.
 
 ## RTL freeze
 
@@ -50,8 +52,8 @@ The outline that puts the routed design of R05 at 52% is:
 It is derived from the routed area of R05 (8,556 um2 of cells and taps and
 12,811 um2 of macros, so 21,367 um2 at 52%) with the floorplan check's own
 rule for the core. The tree and hold buffers of R05 are part of that area,
-and a better tree will need fewer of them, so the figure is an upper bound
-until the next pass measures it.
+and a better tree needs fewer of them. R07, routed on this outline with
+2,915 hold buffers against R05's 13,440, fills 51.0% of the L.
 
 Runs up to R05 used the first cut of 240 x 192 um, on which the routed
 design sat at 55.2%. From R06 the floorplan draws the outline above (the
@@ -62,53 +64,61 @@ does not edit, hold it as the goal `die_area_um2` of 48,700 to 49,000 um2.
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in `runs/`.
-The bench, coverage and mutants figures are from `signoff run --only
-lock,design,bench,coverage,mutants,goals` on the frozen RTL.
+R07's figures come from `make signoff` at commit b2ad062 (`runs/signoff.csv`),
+whose sign-off run also measured the bench, coverage and mutants.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C | 941.176 ps | WNS -180.3 ps, 1,059 endpoints; R06 at global route -125.4 ps | R05 sign-off, R06 grt (3f6ac50) |
-| Hold at SS and FF | 0 ps slack | -8.8 ps at FF, 29 endpoints; R06 at global route +10.0 ps at FF | R05 sign-off, R06 grt |
-| Live latency, port to port | at most 5 cycles | 4 | bench `latency` |
+| core_clk setup at SS, 0.63 V, 100 C | 941.176 ps | WNS -116.6 ps, 416 endpoints (R05: -180.3); R08 at global route -94.5 ps | R07 sign-off, R08 grt (b8fb6c7) |
+| core_clk setup at TT | 941.176 ps | +87.5 ps | R07 sign-off |
+| Output port budgets at SS | 0 ps slack | -12.8 ps at live_data[195], 2 of 709 | R07 sign-off |
+| Hold at SS and FF | 0 ps slack | -1.0 ps at FF, 3 endpoints (R05: -8.8 ps) | R07 sign-off |
+| Data slew | 320 ps | 2 pins at 324.5 ps at SS | R07 sign-off |
+| Clock slew | 60 ps | 69.0 ps at TT on one pin | R07 sign-off |
+| Port skew | 47.1 ps | 37.9 ps | R07 sign-off |
+| Live latency, port to port | at most 5 cycles | 4 | bench `latency`, R07 sign-off |
 | Ack to its commit leaving | at most 12 cycles | 8 on the frontier lane, 12 through the bitmap pipeline | bench `latency` |
 | Records | one per two cycles | 2.0 cycles per record | bench `workload` |
 | Retransmit under full live load | a beat per two cycles | 1.0 cycle per beat | bench `workload` |
-| Cells | about 47,000 (ceiling 94,000) | 50,322 after synthesis; 72,944 routed in R05 (13,440 hold buffers); 64,754 at R06's global route (2,590 + 473 hold buffers) | R05, R06 grt |
-| SLVT share | at most 35% of cells | 16.2% routed in R05; 23.7% at R06's global route | R05, R06, `check_floorplan.tcl` |
-| Utilization of the L | 52% routed | 55.2% of the first cut (R05); 51.0% of the frozen outline at R06's global route, 52.0% expected routed | R05, R06, `check_floorplan.tcl` |
-| Outline (goal `die_area_um2`) | 48,700 to 49,000 um2 | 48,890 um2 drawn from R06; sign-off has measured only R05's 46,080 | R06 floorplan |
-| Static IR drop | at most 2% per rail | VDD 2.61%, VSS 3.16% (R05); the new grid 1.03% and 1.33% with sign-off's scripts on R05's placement | R05 sign-off, `runs/r06_ir_grid.rst` |
-| Routing, DRC, LVS | clean | router 0 violations, routing check passed; drc passed (96 of 480 windows), lvs passed | R05 sign-off |
-| Coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | frozen RTL |
-| Mutants | 85% of 30, 70% of 20 | 96.7%, 95% (survivors 2 and 90, see `doc/verification.rst`) | RTL at 2d925c5 |
-| Gate-level simulation | every run, four starts, both netlists | passed on R05's synthesized and final netlists with the armed interface checks | `signoff --only gatesim` on R05 |
-| Scan shift through every chain | every bit | 8 chains, 6,568 flops, no mismatch on the final netlist | R05, `scan_shift.py` |
-| No unknown control output after reset | four-state | passed on the RTL and the final netlist | R05, `reset_xcheck.py` |
-| RC after global route against extraction | 10% on 90% of nets over 20 um | 10.0% (R05 set-up); 42.5% with the fitted set-up on R05's own databases, median ratio 0.99 | R05, `rc_correlation.py`, `rc_fit.py` |
-| Post-global-route WNS against sign-off | within 25 ps | 53.0 ps apart (R05 set-up); 2.7 ps with the fitted set-up on R05's own databases | R05, `wns_correlation.py` |
-| Clock tree (own report) | port skew 47.1 ps, clock slew 60 ps, macro lead 60 +- 15 ps | R06's tree misses port skew (61.5 ps) and one macro lead | R06, `clock_report.tcl` |
+| Cells | about 47,000 (ceiling 94,000) | 50,322 after synthesis; 64,585 routed (2,915 hold buffers, 240 of them on shift hops) | R07 |
+| SLVT share | at most 35% of cells | 23.8% routed | R07, `check_floorplan.tcl` |
+| Utilization of the L | 52% routed | 51.0% | R07, `check_floorplan.tcl` |
+| Outline (goal `die_area_um2`) | 48,700 to 49,000 um2 | 48,890 um2 | R07 sign-off |
+| Static IR drop | at most 2% per rail | VDD 0.96%, VSS 1.67% at 88.6 mW | R07 sign-off |
+| Routing, DRC, LVS | clean | router 0 violations, routing check passed; drc passed (100 of 500 windows), lvs passed | R07 sign-off |
+| Coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | R07 sign-off |
+| Mutants | 85% of 30, 70% of 20 | 96.7%, 95% (survivors 2 and 90, see `doc/verification.rst`) | R07 sign-off |
+| Gate-level simulation | every run, four starts, both netlists | passed | R07 sign-off |
+| Scan shift through every chain | every bit | 8 chains, 6,568 flops, no mismatch on the final netlist | R07, `scan_shift.py` |
+| No unknown control output after reset | four-state | passed on the RTL and the final netlist | R07, `reset_xcheck.py` |
+| RC after global route against extraction | 10% on 90% of nets over 20 um | 40.5% of 6,943 nets, median ratio 1.015 | R07, `rc_correlation.py` |
+| Post-global-route WNS against sign-off | within 25 ps | -131.9 against -116.6 ps, 15.3 ps apart | R07, `wns_correlation.py` |
+| Clock tree (own report) | port skew 47.1 ps, clock slew 60 ps, macro lead 60 +- 15 ps, cfg_clk within 15 ps | R07's tree misses one macro lead (81.8 ps) and the cfg_clk balance at FF (-18.0 ps); R08's tree passes | R07, R08, `clock_report.tcl` |
 | Protocol models | clean, under 5 minutes each | both clean, 4 min 41 s together | `make model` |
 
 ## Open items
 
-- R06 has not been routed. Detailed routing, the final stages, the views and
-  the whole sign-off run on the frozen outline are the next work, with the
-  ECO stage on the routed database, which is not written yet.
-- Setup at R06's global route is -125.4 ps. The worst paths are the ack
-  lane's port_seq to frontier paths, whose gated launch registers arrive
-  about 75 ps after their free capture registers. The tree of commit bf6c969
-  brings that to about 50 ps and setup after the tree from -96.5 to -70.9 ps,
-  but misses two of the clock report's limits and was not run further.
-- The clock report fails on R06's tree (port skew 61.5 ps, one macro lead 41
-  ps), and catch-up entry 2's gated clock net reaches 439 ps of slew at
-  global route.
-- The fitted layer RC was fitted and judged on R05's databases. R06's routed
-  database will be its first independent test. The 90% share within 10% is
-  out of reach of per-layer factors (`doc/correlation.rst`).
+- Setup at SS misses by 116.6 ps on R07. The worst paths run from
+  `u_ingress.log_end` and the ack lanes' `port_seq` through the lanes'
+  distance check into `frontier`, and from the lanes into the bitmap's flags,
+  about 40 cells deep. R08 (commit b8fb6c7) clocks `log_end` 30 ps early and
+  scales the placement estimate to match global route, and reaches -94.5 ps
+  at global route against R07's -131.9 ps. What is left misses on logic depth
+  by 9 to 10% of the period, so the next step is an RTL change after freeze
+  that precomputes the distance check without adding a cycle (the bitmap
+  path is at the 12-cycle limit). R08 has not been routed.
+- The ECO stage (`make eco`) is written and its setup step repairs R07 from
+  -116.6 to -83.6 ps before routing, but its incremental route costs as much
+  as a full route and was stopped. No ECO database exists, so final takes
+  the routed database, and the small output setup, hold and slew misses stay
+  open.
+- One clock pin of catch-up entry 2 has 69.0 ps of slew at TT, and R07's
+  tree misses two limits of the own clock report, which R08's tree passes.
+- The fitted layer RC gives 40.5% of nets within 10% on R07, against 90%.
+  Per-layer factors can't remove the global router's spread
+  (`doc/correlation.rst`).
 - `repair_timing -setup` crashed without `-verbose` in three trials, and stops
   gaining after about 250 iterations, so the stages cap it at 600.
-- Static IR of the new grid was measured on R05's placement and power. The
-  grid has not been through DRC.
 - Two mutants survive (29 of 30 and 19 of 20 are caught). `doc/verification.rst`
   gives why each changes nothing the specification defines. The bench's B
   channel hold rule is reached only by the case in `tests/cases/`.
@@ -118,7 +128,16 @@ lock,design,bench,coverage,mutants,goals` on the frozen RTL.
   specification's power estimates, so those figures are estimates. The kit
   has no layout for the SRAM macros, so they are empty cells in the GDS and
   sign-off checks them as black boxes.
-- Release 1.0 has not been made, since nothing is signed off.
+- The sign-off run reused stage databases whose inputs matched the commit;
+  the build folder was not emptied first.
+
+## Release 1.0
+
+Release 1.0 is tagged `release-1.0`. It is not signed off. It hands off R07,
+the best routed database, whose figures are those of the table above from
+`make signoff` at commit b2ad062, and the views that `make views` built and
+read back from it. `signoff run --release` was not run, since items are
+open. The misses above and in `signoff/pending` go with it.
 
 ## Using it
 
@@ -126,7 +145,7 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs `signoff run signoff/rlu.toml --only lock,design,bench,coverage,mutants,goals`
+It runs `signoff run signoff/rlu.toml --only lock,design,bench,coverage,mutants`
 beside the flow through global placement, then `signoff run --early` on the
 placed database and the floorplan check. Other targets:
 
@@ -138,6 +157,7 @@ placed database and the floorplan check. Other targets:
 | `make place` | detailed placement, repair and the placed timing report |
 | `make cts-tree`, `make clock-report`, `make cts-setup`, `make cts` | clock trees, macro clock buffers and cfg_clk balance; the own clock report; chains stitched again and setup repair at SS; hold repair at SS and FF |
 | `make grt-setup`, `make grt`, `make route` | global routing with setup repair at SS; hold repair at SS and FF; detailed routing on M2 to M7 |
+| `make eco` | timing ECO on the routed database: setup at SS, then hold at SS and FF, on extracted wires with incremental routing |
 | `make final` | fill, final database, DEF, netlists and the GDS |
 | `make views`, `make check-views-case` | every hand-off view under `build/views/`, read back; the readback on its bad cases |
 | `make picture` | `doc/layout.png` from the final DEF |
