@@ -369,6 +369,36 @@ foreach tap $taps {
 }
 puts "cts: [dict size $far_leaves] leaf nets clock port registers more than 25 ps from the mean, [llength $branches] branches hung"
 
+# early launch
+# u_ingress.log_end launches the worst paths of the design, into every ack lane's frontier and the
+# bitmap's flags (run R07 at global route: -131.9 ps at SS, with log_end clocked 8 ps after the mean
+# and up to 25 ps after its capture registers). The paths into log_end come from itself and the
+# record handshake, and have room. So its registers move to a leaf buffer of their own, hung to
+# clock them 30 ps ahead of the mean, which the port skew limit of 47.1 ps still allows.
+set launch_lead 30.0
+set launch_sinks {}
+set sum_x 0
+set sum_y 0
+foreach inst [$block getInsts] {
+  if {![string match {u_ingress.log_end?\[*} [$inst getName]]} continue
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL"} continue
+  lappend launch_sinks $iterm
+  lassign [$iterm getAvgXY] found x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set launch_count [llength $launch_sinks]
+set launch_buffer [place_buffer clock_launch_log_end [lindex $clock_buffers end] \
+  [expr {$sum_x / $launch_count}] [expr {$sum_y / $launch_count}]]
+set launch_net [[$launch_buffer findITerm Y] getNet]
+set launch_tap [[lindex $launch_sinks 0] getNet]
+move_loads $launch_sinks $launch_net
+[$launch_buffer findITerm A] connect $launch_tap
+dict set branch_nets [$launch_net getName] [$launch_buffer getName]
+estimate_parasitics -placement
+puts "cts: $launch_count log_end registers on [$launch_buffer getName]"
+
 set hung {}
 set delays {}
 set arrivals [item_arrivals]
@@ -390,9 +420,12 @@ foreach pair $macro_pins {
   lappend hung [list macro $buffer [$buffer findITerm A]]
   dict set delays [$buffer getName] 50.0
 }
+lappend hung [list launch $launch_buffer [$launch_buffer findITerm A]]
+dict set delays [$launch_buffer getName] 35.0
 proc item_target {kind name arrivals} {
   switch $kind {
     macro { return [expr {[dict get $arrivals mean] - $::macro_lead}] }
+    launch { return [expr {[dict get $arrivals mean] - $::launch_lead}] }
     lane { return [lane_target $arrivals $name] }
     default { return [dict get $arrivals mean] }
   }
@@ -406,7 +439,7 @@ for {set round 1} {$round <= 4} {incr round} {
     set target [item_target $kind [$inst getName] $arrivals]
     set skip [expr {$inst eq $west_tap ? $west_nets : {}}]
     if {$kind eq "branch"} { set skip $branch_skip }
-    set steps [expr {$kind eq "macro" ? 4 : $kind eq "branch" ? 2 : 1}]
+    set steps [expr {$kind in {macro launch} ? 4 : $kind eq "branch" ? 2 : 1}]
     lassign [choose_tap $input $target [dict get $delays [$inst getName]] $reach $steps $skip] net arrival distance
     if {[$input getNet] ne "NULL"} { $input disconnect }
     $input connect $net
@@ -455,7 +488,7 @@ set core_mean [dict get $arrivals mean]
 set early_taps 0
 foreach item $hung {
   lassign $item kind inst input
-  if {$kind ni {macro lane}} continue
+  if {$kind ni {macro lane launch}} continue
   set name [$inst getName]
   set target [item_target $kind $name $arrivals]
   if {[dict get $arrivals $name] - $target <= 8.0} continue
@@ -467,7 +500,7 @@ foreach item $hung {
   $input connect [[$early findITerm Y] getNet]
   set early_input [$early findITerm A]
   for {set pass 1} {$pass <= 2} {incr pass} {
-    lassign [choose_tap $input $target $delay $reach [expr {$kind eq "macro" ? 7 : 3}] {}] net arrival distance
+    lassign [choose_tap $input $target $delay $reach [expr {$kind in {macro launch} ? 7 : 3}] {}] net arrival distance
     if {[$early_input getNet] ne "NULL"} { $early_input disconnect }
     $early_input connect $net
     set near ""
@@ -507,6 +540,28 @@ foreach item $hung {
 }
 set arrivals [item_arrivals]
 
+# early macros
+# A macro still more than 8 ps ahead of its planned lead has no later tap in reach, so a small clock
+# buffer goes in series ahead of its own, at most two of them.
+set delay_buffers 0
+foreach item $hung {
+  lassign $item kind inst input
+  if {$kind ne "macro"} continue
+  set name [$inst getName]
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set off [expr {[dict get $arrivals $name] - [item_target $kind $name $arrivals]}]
+    if {$off >= -8.0} break
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell [lindex $clock_buffers 0] -net [get_nets [[$input getNet] getName]] \
+      -load_pins [get_pins $name/A] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clock_delay_$delay_buffers -net_name clock_delay_net_$delay_buffers
+    incr delay_buffers
+    estimate_parasitics -placement
+    set arrivals [item_arrivals]
+    puts [format "cts: delay buffer ahead of %s, %+6.1f ps off target before" $name $off]
+  }
+}
+
 foreach item $hung {
   lassign $item kind inst input
   set name [$inst getName]
@@ -518,7 +573,9 @@ progress "$early_taps early taps"
 # Its tree is far smaller than core_clk's, so a chain of clock buffers goes in at its root. The first
 # buffer measures the delay of one. The chain is then built one short of the estimate, since it is
 # not linear in its length, and grown a buffer at a time until the means at SS lie within half a
-# buffer's delay.
+# buffer's delay of the target. The chain speeds up more from SS to FF than core_clk's tree, whose
+# delay has more wire in it, so balanced at SS cfg_clk came 18 ps early at FF (run R06). The target
+# therefore lies 8 ps late at SS, which puts the three corners within the balance limit.
 proc balance_buffer {index} {
   set port_net [[[ord::get_db_block] findBTerm cfg_clk] getNet]
   set root [[lindex [$port_net getITerms] 0] getInst]
@@ -529,24 +586,50 @@ proc balance_buffer {index} {
 }
 set core_mean [mean_clock_arrival core_clk SS]
 set cfg_mean [mean_clock_arrival cfg_clk SS]
+set cfg_late 8.0
+set cfg_target [expr {$core_mean + $cfg_late}]
 set balance_buffers 0
-if {$core_mean - $cfg_mean > 7.5} {
+if {$cfg_target - $cfg_mean > 7.5} {
   balance_buffer 1
   estimate_parasitics -placement
   set step [expr {[mean_clock_arrival cfg_clk SS] - $cfg_mean}]
-  set balance_buffers [expr {max(1, int(($core_mean - $cfg_mean) / $step) - 1)}]
+  set balance_buffers [expr {max(1, int(($cfg_target - $cfg_mean) / $step) - 1)}]
   for {set index 2} {$index <= $balance_buffers} {incr index} { balance_buffer $index }
   estimate_parasitics -placement
   set cfg_mean [mean_clock_arrival cfg_clk SS]
-  while {$core_mean - $cfg_mean > $step / 2 && $balance_buffers < 40} {
+  while {$cfg_target - $cfg_mean > $step && $balance_buffers < 40} {
     incr balance_buffers
     balance_buffer $balance_buffers
     estimate_parasitics -placement
     set cfg_mean [mean_clock_arrival cfg_clk SS]
   }
 }
-progress [format "cfg_clk: %d balance buffers, means at SS core_clk %.1f ps, cfg_clk %.1f ps" \
-  $balance_buffers $core_mean $cfg_mean]
+
+# trim
+# One buffer of the chain is about 20 ps at SS, more than the balance allows on either side of the
+# target. So the chain stops short, and its buffers go one at a time from SLVT to LVT, a few ps each,
+# until the mean lies within 3 ps of the target.
+set chain {}
+foreach inst [$block getInsts] {
+  if {[string match cfg_clk_balance_* [$inst getName]]} { lappend chain $inst }
+}
+set trims 0
+foreach buffer $chain {
+  if {$cfg_target - $cfg_mean <= 3.0} break
+  set fast [$buffer getMaster]
+  $buffer swapMaster [$db findMaster [regsub {_SL$} [$fast getName] _L]]
+  estimate_parasitics -placement
+  set trimmed [mean_clock_arrival cfg_clk SS]
+  if {$trimmed - $cfg_target > 3.0} {
+    $buffer swapMaster $fast
+    estimate_parasitics -placement
+    break
+  }
+  set cfg_mean $trimmed
+  incr trims
+}
+progress [format "cfg_clk: %d balance buffers, %d of them LVT, means at SS core_clk %.1f ps, cfg_clk %.1f ps (target %.1f)" \
+  $balance_buffers $trims $core_mean $cfg_mean $cfg_target]
 
 # legalise, and name every clock cell that moves more than 5 um
 set places {}

@@ -29,6 +29,12 @@ SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_LAYERS = ["M8", "M9"]
 CLOCK_LAYER = "M5"
 
+# The placement estimate follows Steiner trees, which the global router's detours and vias make longer.
+# On run R07's global route the estimate matched the routed WNS and TNS at SS with its wire RC scaled by
+# 1.25 (-61.0 ps unscaled, -99.1 at 1.15 and -139.2 at 1.3, against -131.9), so every stage before
+# global route now sees that much more wire.
+PLACEMENT_DETOUR = 1.25
+
 # Stage margins, slack in ps and slew and capacitance in percent of the limit. Setup margins shrink as the
 # wire estimate nears extraction, and hold is first repaired once the tree gives real skew.
 MARGINS = {
@@ -259,6 +265,8 @@ def main():
     vias = via_resistance(slow["SET_RC_TCL"][0])
     routed = SIGNAL_LAYERS[SIGNAL_LAYERS.index(slow["MIN_ROUTING_LAYER"][0]):SIGNAL_LAYERS.index(slow["MAX_ROUTING_LAYER"][0]) + 1]
     signal_rc = tuple(sum(rc[name][part] for name in routed) / len(routed) for part in (0, 1))
+    if args.rc_fit != "none":
+        signal_rc = tuple(value * PLACEMENT_DETOUR for value in signal_rc)
 
     if problems:
         sys.exit("gen_setup: " + "\n  ".join(problems))
@@ -303,7 +311,8 @@ def main():
             line += f" ;# kit {kit_r:.6g} {kit_c:.6g}, stock {stock_r:.6g} {stock_c:.6g}"
         tcl.append(line)
     tcl += [f"set_layer_rc -via {name} -resistance {value:.6g}" for name, value in vias.items()]
-    tcl += ["", f"# wire estimates before global route: clocks on {CLOCK_LAYER}, signals as the mean of {routed[0]} to {routed[-1]}",
+    detour = f", times {PLACEMENT_DETOUR} for detours and vias" if args.rc_fit != "none" else ""
+    tcl += ["", f"# wire estimates before global route: clocks on {CLOCK_LAYER}, signals as the mean of {routed[0]} to {routed[-1]}{detour}",
             f"set_wire_rc -clock -layer {CLOCK_LAYER}",
             f"set_wire_rc -signal -resistance {signal_rc[0]:.6g} -capacitance {signal_rc[1]:.6g}", ""]
     (out / "setup.tcl").write_text("\n".join(tcl))
