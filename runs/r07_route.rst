@@ -167,7 +167,8 @@ own checkout and build folder with 4 threads.
 
 The clock report passes on R08's tree (cfg_clk +13.5, -2.9 and +3.7 ps from
 core_clk at SS, FF and TT, every macro lead within 60 +- 15 ps), and
-``log_end`` lands 1.8 ps from its target.
+``log_end`` lands 1.8 ps from its target. The macro and cfg_clk fixes alone, tried first on
+R06's placement, passed as well (cfg_clk +13.3, -14.2 and -2.8 ps).
 
 =============================== ================= =================
 Stage                           R07               R08
@@ -204,6 +205,11 @@ state of its registers rather than add a cycle. R08 was not routed.
 
 Not checked
 -----------
+
+CI with R08's set-up merged passed from a clean clone with an empty HOME in
+25.8 minutes, of which global placement took 14.7, against 18.7 minutes for
+the last landing before it. The scaled estimate makes the timing-driven
+placement's repair add 11.6% of cell area in buffers.
 
 The ECO database, hold repair on R07's routed database, and R08 past global
 route. The build folder was not emptied before the sign-off run. The

@@ -128,6 +128,11 @@ whose sign-off run also measured the bench, coverage and mutants.
   specification's power estimates, so those figures are estimates. The kit
   has no layout for the SRAM macros, so they are empty cells in the GDS and
   sign-off checks them as black boxes.
+- CI took 25.8 minutes from a clean clone with an empty HOME on this
+  machine, over the 20 minutes it should keep to. Global placement took 14.7
+  of them, since with the scaled placement estimate (from R08) its
+  timing-driven repair adds 11.6% of cell area in buffers. The last landing
+  before that change took 18.7 minutes.
 - The sign-off run reused stage databases whose inputs matched the commit;
   the build folder was not emptied first.
 
