@@ -376,28 +376,45 @@ puts "cts: [dict size $far_leaves] leaf nets clock port registers more than 25 p
 # record handshake, and have room. So its registers move to a leaf buffer of their own, hung to
 # clock them 30 ps ahead of the mean, which the port skew limit of 47.1 ps still allows.
 set launch_lead 30.0
+# In R09 one buffer drove every log_end register, and its leaf broke the clock slew limit at TT
+# (65.6 ps on 17 pins, against 60). R10 placed the 48 registers over about 80 by 40 um. So they are
+# sorted by x and dealt out in groups of at most 12, each with a buffer of its own at its centre.
 set launch_sinks {}
-set sum_x 0
-set sum_y 0
 foreach inst [$block getInsts] {
   if {![string match {u_ingress.log_end?\[*} [$inst getName]]} continue
   set iterm [$inst findITerm CLK]
   if {$iterm eq "NULL"} continue
-  lappend launch_sinks $iterm
   lassign [$iterm getAvgXY] found x y
-  incr sum_x $x
-  incr sum_y $y
+  lappend launch_sinks [list $x $y $iterm]
 }
+set launch_sinks [lsort -integer -index 0 $launch_sinks]
 set launch_count [llength $launch_sinks]
-set launch_buffer [place_buffer clock_launch_log_end [lindex $clock_buffers end] \
-  [expr {$sum_x / $launch_count}] [expr {$sum_y / $launch_count}]]
-set launch_net [[$launch_buffer findITerm Y] getNet]
-set launch_tap [[lindex $launch_sinks 0] getNet]
-move_loads $launch_sinks $launch_net
-[$launch_buffer findITerm A] connect $launch_tap
-dict set branch_nets [$launch_net getName] [$launch_buffer getName]
+set launch_groups [expr {($launch_count + 11) / 12}]
+set launch_tap [[lindex $launch_sinks 0 2] getNet]
+set launch_buffers {}
+for {set group 0} {$group < $launch_groups} {incr group} {
+  set first [expr {$group * $launch_count / $launch_groups}]
+  set last [expr {($group + 1) * $launch_count / $launch_groups - 1}]
+  set sum_x 0
+  set sum_y 0
+  set iterms {}
+  foreach sink [lrange $launch_sinks $first $last] {
+    lassign $sink x y iterm
+    incr sum_x $x
+    incr sum_y $y
+    lappend iterms $iterm
+  }
+  set size [llength $iterms]
+  set buffer [place_buffer clock_launch_log_end_$group [lindex $clock_buffers end] \
+    [expr {$sum_x / $size}] [expr {$sum_y / $size}]]
+  set net [[$buffer findITerm Y] getNet]
+  move_loads $iterms $net
+  [$buffer findITerm A] connect $launch_tap
+  dict set branch_nets [$net getName] [$buffer getName]
+  lappend launch_buffers $buffer
+  puts "cts: $size log_end registers on [$buffer getName]"
+}
 estimate_parasitics -placement
-puts "cts: $launch_count log_end registers on [$launch_buffer getName]"
 
 set hung {}
 set delays {}
@@ -420,8 +437,10 @@ foreach pair $macro_pins {
   lappend hung [list macro $buffer [$buffer findITerm A]]
   dict set delays [$buffer getName] 50.0
 }
-lappend hung [list launch $launch_buffer [$launch_buffer findITerm A]]
-dict set delays [$launch_buffer getName] 35.0
+foreach buffer $launch_buffers {
+  lappend hung [list launch $buffer [$buffer findITerm A]]
+  dict set delays [$buffer getName] 35.0
+}
 proc item_target {kind name arrivals} {
   switch $kind {
     macro { return [expr {[dict get $arrivals mean] - $::macro_lead}] }
