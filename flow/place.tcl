@@ -65,6 +65,71 @@ foreach net {VDD VSS} { check_power_grid -net $net }
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# port registers against their pins
+# R10 placed the retransmit output register 110 to 200 um west of its pins, beside the queue that
+# feeds it, so rtx_ready crossed the die to reach its 260 load enables (-71.7 ps at global route,
+# eight buffers on the way). The ingress ready register sat 127 um from its pin (-28.6 ps). Such
+# registers are set down in the rows nearest their pins, four columns 3 um apart from the core's
+# edge, and fixed for global placement, so that their enables and buffers gather round them and
+# only their full-cycle inputs cross the die. The placer's regions can't serve here, because it
+# counts every fixed cell of the die into a region's area (GPL-0302 and then GPL-0304).
+proc driven_port {inst depth} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach bterm [[$iterm getNet] getBTerms] { return $bterm }
+    if {$depth == 0} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal] || [[$load getInst] getName] eq [$inst getName]} continue
+      set port [driven_port [$load getInst] [expr {$depth - 1}]]
+      if {$port ne ""} { return $port }
+    }
+  }
+  return ""
+}
+
+proc pin_side_registers {pattern} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} continue
+    set port [driven_port $inst 2]
+    if {$port eq ""} { utl::error FLW 56 "[$inst getName] drives no port" }
+    set box [[lindex [$port getBPins] 0] getBBox]
+    lappend registers [list [expr {([$box yMin] + [$box yMax]) / 2}] [expr {[$box xMin] < [$core xMin]}] $inst]
+  }
+  if {$registers eq ""} { utl::error FLW 57 "no register matches $pattern" }
+  set taken {}
+  foreach register [lsort -integer -index 0 $registers] {
+    lassign $register y west inst
+    set row [expr {int(round(double($y - [$core yMin]) / $row_height))}]
+    for {set step 0} {1} {incr step} {
+      set try [expr {$row + ($step % 2 ? ($step + 1) / 2 : -$step / 2)}]
+      set column 0
+      while {$column < 4 && [dict exists $taken "$try $column"]} { incr column }
+      if {$column < 4} break
+    }
+    dict set taken "$try $column" 1
+    set width [[$inst getMaster] getWidth]
+    set offset [expr {(1 + $column) * 3 * $dbu}]
+    set x [expr {$west ? [$core xMin] + $offset : [$core xMax] - $offset - $width}]
+    set x [expr {$x / $site_width * $site_width}]
+    $inst setLocation $x [expr {[$core yMin] + $try * $row_height}]
+    $inst setOrient [dict get $::row_orient [expr {[$core yMin] + $try * $row_height}]]
+    $inst setPlacementStatus FIRM
+    lappend ::pin_side $inst
+  }
+  puts "place: [llength $registers] registers of $pattern set beside their pins"
+}
+set pin_side {}
+set row_orient {}
+foreach row [$block getRows] { dict set row_orient [[$row getBBox] yMin] [$row getOrient] }
+pin_side_registers {u_catchup.rtx_*}
+pin_side_registers {u_ingress.in_tready*}
+
 # global placement
 # The routed block must sit at 52% of the L, macros included, and the tree, hold buffers and repair
 # still add 8 to 24% of cell area after this step. Bins are capped at 60% so that the crowded regions
@@ -73,6 +138,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # placement did not find, and it gave the same wirelength and slack in a third more time.
 set placement_density 0.60
 global_placement -timing_driven -density $placement_density
+foreach inst $pin_side { $inst setPlacementStatus PLACED }
 
 # scan chains
 source flow/scan_stitch.tcl
