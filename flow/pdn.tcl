@@ -4,7 +4,12 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set tech_setup build/tech/setup.tcl
 if {[info exists ::env(RLU_TECH_SETUP)]} { set tech_setup $::env(RLU_TECH_SETUP) }
 
-read_db build/pnr/2_floorplan.odb
+# The grid and the drop analysis are separate stages, so that CI, which stops at global placement,
+# builds the grid without analysing it.
+set step grid
+if {[info exists ::env(RLU_PDN_STEP)]} { set step $::env(RLU_PDN_STEP) }
+if {$step ni {grid ir}} { utl::error FLW 23 "RLU_PDN_STEP is $step, not grid or ir" }
+read_db [expr {$step eq "grid" ? "build/pnr/2_floorplan.odb" : "build/pnr/2_pdn.odb"}]
 source $platform/liberty_suppressions.tcl
 foreach vt {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} { read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*] }
@@ -39,13 +44,7 @@ for {set index 0} {$index < [$outline size]} {incr index} {
 }
 if {$notch_x eq ""} { utl::error FLW 22 "the die outline has no inner corner, so no notch was found" }
 
-# supply nets
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
-
-# standard cell grid
+# bump pattern and top straps
 # M1 and M2 follow the rails, M5 and M6 are the kit's usual straps, and M7 to M9 carry the current
 # down from the bumps. The bumps of both rails sit in columns at x = 25 + 50i um, VDD at y = 25 + 50j
 # and VSS at y = 50 + 50j. M8 and M9 alternate every half of an eleventh of the pad pitch, with VDD
@@ -60,44 +59,54 @@ set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 set first_ground [expr {fmod($pad_first - $top_pitch / 2.0, $top_pitch)}]
 set top_offset [expr {$first_ground - $core_x}]
 
-define_pdn_grid -name core -voltage_domains CORE -pins {M9}
-add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-# M7 comes at the pitch of M5 and M6. Signals use little of it, and it feeds the macros' grids.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.428
-add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $top_spacing -pitch $top_pitch -offset $top_offset -starts_with GROUND
-add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing -pitch $top_pitch -offset $top_offset -starts_with GROUND
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
-# Vias between M6 and M7 straps come 34 nm apart by default against the deck's 45 nm, and those
-# between M8 and M9 break its wire checks, so both get an explicit cut pitch.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+if {$step eq "grid"} {
+  # supply nets
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+  set_voltage_domain -name CORE -power VDD -ground VSS
 
-# macro grids: M5 straps across the macros' M4 supply pins
-# The core's M5 straps stop at the halo. Rows end 1.08 um short of a macro, so a halo of one row lets
-# the straps reach the last rail and take it by a via stack, where a full halo left it fed from the
-# ends of the macro only.
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram7_256x256 fakeram_256x64} -halo {0.27 0.27 0.27 0.27}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 1.23 -pitch 2.7 -offset 1.35
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+  # standard cell grid
+  define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+  # M7 comes at the pitch of M5 and M6. Signals use little of it, and it feeds the macros' grids.
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.428
+  add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $top_spacing -pitch $top_pitch -offset $top_offset -starts_with GROUND
+  add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing -pitch $top_pitch -offset $top_offset -starts_with GROUND
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+  # Vias between M6 and M7 straps come 34 nm apart by default against the deck's 45 nm, and those
+  # between M8 and M9 break its wire checks, so both get an explicit cut pitch.
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid core -layers {M7 M8}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# The register file draws several times the power of a RAM for its area, so its straps come at
-# half the pitch.
-define_pdn_grid -name register_file -voltage_domains CORE -macro -cells {fakeregfile_64x64} -halo {0.27 0.27 0.27 0.27}
-add_pdn_stripe -grid register_file -layer M5 -width 0.12 -spacing 0.555 -pitch 1.35 -offset 0.675
-add_pdn_connect -grid register_file -layers {M4 M5}
-add_pdn_connect -grid register_file -layers {M5 M6}
+  # macro grids: M5 straps across the macros' M4 supply pins
+  # The core's M5 straps stop at the halo. Rows end 1.08 um short of a macro, so a halo of one row lets
+  # the straps reach the last rail and take it by a via stack, where a full halo left it fed from the
+  # ends of the macro only.
+  define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram7_256x256 fakeram_256x64} -halo {0.27 0.27 0.27 0.27}
+  add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 1.23 -pitch 2.7 -offset 1.35
+  add_pdn_connect -grid macros -layers {M4 M5}
+  add_pdn_connect -grid macros -layers {M5 M6}
 
-pdngen
+  # The register file draws several times the power of a RAM for its area, so its straps come at
+  # half the pitch.
+  define_pdn_grid -name register_file -voltage_domains CORE -macro -cells {fakeregfile_64x64} -halo {0.27 0.27 0.27 0.27}
+  add_pdn_stripe -grid register_file -layer M5 -width 0.12 -spacing 0.555 -pitch 1.35 -offset 0.675
+  add_pdn_connect -grid register_file -layers {M4 M5}
+  add_pdn_connect -grid register_file -layers {M5 M6}
 
-foreach net {VDD VSS} { check_power_grid -net $net }
-write_db build/pnr/2_pdn.odb
+  pdngen
+
+  foreach net {VDD VSS} { check_power_grid -net $net }
+  write_db build/pnr/2_pdn.odb
+  exit
+}
 
 # bumps
 # Only pads that lie wholly inside the L feed the grid.

@@ -12,15 +12,16 @@ mkdir -p build/ci
 step() {
   local name=$1
   shift
+  local start=$SECONDS
   echo "=== $name"
   if "$@" > "build/ci/$name.log" 2>&1; then
     passed=$((passed + 1))
     tail -n 3 "build/ci/$name.log"
-    echo "--- $name: ok"
+    echo "--- $name: ok after $((SECONDS - start)) s"
   else
     failed=$((failed + 1))
     tail -n 40 "build/ci/$name.log"
-    echo "--- $name: FAILED"
+    echo "--- $name: FAILED after $((SECONDS - start)) s"
   fi
 }
 
@@ -35,19 +36,37 @@ done
 # function checks beside synthesis and placement
 # The goals include die_area_um2, which only a layout measures, so the whole sign-off run judges them.
 ( signoff run signoff/rlu.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function \
-    > build/ci/function.log 2>&1; echo $? > build/ci/function.rc ) &
+    > build/ci/function.log 2>&1; echo $? > build/ci/function.rc; echo $SECONDS > build/ci/function.seconds ) &
 function_job=$!
 
 step tech make tech
 step check-tech make check-tech
 step synth make synth THREADS="$threads"
 step floorplan make pdn THREADS="$threads"
-step gpl make gpl THREADS="$threads"
-step early signoff run signoff/rlu.toml --early build/pnr/3_1_gpl.odb --out build/signoff/early
+
+# The function job takes about 3 minutes and has ended by now, so placement takes the free cores.
+# CI keeps no placement figure, so its thread count may differ from that of a recorded run.
+gpl_threads=$(nproc)
+[ "$gpl_threads" -gt 14 ] && gpl_threads=14
+step gpl make gpl THREADS="$gpl_threads"
+
+# early sign-off and the floorplan check read the same database, side by side
+( before=$failed
+  step early signoff run signoff/rlu.toml --early build/pnr/3_1_gpl.odb --out build/signoff/early \
+    > build/ci/early.out
+  echo $((failed - before)) > build/ci/early.failed ) &
+early_job=$!
 step check-floorplan make check-floorplan-gpl THREADS="$threads"
+wait "$early_job"
+cat build/ci/early.out
+if [ "$(cat build/ci/early.failed 2>/dev/null)" = 0 ]; then
+  passed=$((passed + 1))
+else
+  failed=$((failed + 1))
+fi
 
 wait "$function_job"
-echo "=== function"
+echo "=== function (ended $(cat build/ci/function.seconds 2>/dev/null) s into CI)"
 tail -n 60 build/ci/function.log
 if [ "$(cat build/ci/function.rc 2>/dev/null)" = 0 ]; then
   passed=$((passed + 1))
@@ -57,5 +76,5 @@ else
   echo "--- function: FAILED"
 fi
 
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, $SECONDS s in all"
 [ "$failed" = 0 ]
