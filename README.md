@@ -180,8 +180,8 @@ placed database and the floorplan check. Other targets:
 | Target | What it does |
 |---|---|
 | `make synth` | technology set-up from the kit, then ORFS synthesis at the WC corner |
-| `make pdn` | floorplan, scan flops, power grid and static IR at the floorplan |
-| `make gpl` | global placement and scan stitching |
+| `make pdn`, `make ir-floorplan` | floorplan, scan flops and power grid; static IR at the floorplan (outside CI's path) |
+| `make gpl` | the retransmit output and ingress ready registers set beside their pins, global placement and scan stitching |
 | `make place` | detailed placement, repair and the placed timing report |
 | `make cts-tree`, `make clock-report`, `make cts-setup`, `make cts` | clock trees, macro clock buffers and cfg_clk balance; the own clock report; chains stitched again and setup repair at SS; hold repair at SS and FF |
 | `make grt-setup`, `make grt`, `make route` | global routing with setup repair at SS; hold repair at SS and FF; detailed routing on M2 to M7 |
