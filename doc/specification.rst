@@ -238,11 +238,12 @@ late aim centres the three corners (R08's tree: +13.5, +3.7 and -2.9 ps at
 SS, TT and FF). Registers on port paths stay within 5% of the period of the
 mean clock arrival.
 
-The 49 registers of ``u_ingress.log_end`` are clocked 30 ps ahead of the mean
-from a leaf buffer of their own. They launch the worst setup paths of the
-block, into every ack lane's ``frontier`` and the bitmap's flags, and their
-own inputs come from themselves and the record handshake, which have room.
-The 30 ps stays within the port register allowance above.
+The 48 registers of ``u_ingress.log_end`` are clocked 30 ps ahead of the mean
+from leaf buffers of their own, at most 12 registers to a buffer so that the
+leaves keep within the 60 ps clock slew limit. They launch the worst setup
+paths of the block, into every ack lane's ``frontier`` and the bitmap's flags,
+and their own inputs come from themselves and the record handshake, which have
+room. The 30 ps stays within the port register allowance above.
 
 The macro clock pins are taken off the tree before it is built, and each is
 hung on a clock buffer of its own, fed from the free ``core_clk`` branch whose
@@ -440,6 +441,11 @@ edge, and the stage before it carries the distance from the header banks.
 Likewise ``cmt_ready`` has 244 ps, which reaches only logic next to its pin,
 so nothing far inside the commit engine may depend on it in the same cycle.
 Every output register on the east edge has 206 ps and is placed by its pins.
+``rtx_ready`` has 290 ps and enables all 260 flops of the retransmit output
+register, so the flow sets that register down in the rows beside the ``rtx_*``
+pins before global placement, and holds it there while the rest is placed.
+Left to the placer, it went beside the retransmit queue up to 200 um inside
+(run R10). The ingress ready register is held beside its pin in the same way.
 
 The AXI4-Lite paths and ``irq`` have ample room. ``irq`` must still be
 launched on ``cfg_clk``. Launched on ``core_clk``, it would leave the core
