@@ -64,8 +64,8 @@ points, and took 5.4 mV within 11 um of the pad. The south rows, which lie
 more than 30 um from the first VSS pad row at y = 50 um, added about 6 mV on
 M7 to M9.
 
-The map of the drop at every pin, before and after, is kept with the run's
-files (``/var/cache/epinal-rlu/ir/ir_map.png``). Before the change the drop
+A map of the drop at every pin, before and after, was drawn from the run's
+files and is not kept in the repository. Before the change the drop
 was worst along the east side of log bank 1 and the header banks and round
 the register file, and for VSS along the south edge.
 
