@@ -59,9 +59,10 @@ foreach inst [$block getInsts] {
   lappend macros $inst
 }
 
-# every supply pin on its net and every net on the grid
+# every supply pin on its net
+# The grid itself was checked at the end of its own stage. check_power_grid takes one to two
+# minutes a net here, so it runs again only on the repaired placement below.
 global_connect
-foreach net {VDD VSS} { check_power_grid -net $net }
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
