@@ -34,6 +34,9 @@ R09 82a2498 grt      -94.5     -32,518  +6.0      n/a 0        R08's flow again
 R10 72dbb68 place    -37.1     -4,662   not run   n/a not run  64,321 cells
             cts      -52.0     -17,157  +14.9     n/a n/a      n/a
             grt      -71.7     -28,829  +10.0     n/a 0        68,125 cells, 52.2%
+R11 bb05161 place    -45.7     -14,258  not run   n/a not run  64,510 cells
+            cts      -75.9     -21,646  +14.5     n/a n/a      n/a
+            grt      -52.2     -12,287  +10.2     n/a 0        68,132 cells, 52.0%
 === ======= ======== ========= ======== ========= === ======== ===================
 
 
@@ -54,6 +57,8 @@ are recorded in ``runs/r07_route.rst``; R08 was judged at global route only.
 R09 is R08's flow again, routed, with the flavour-swap ECO and a whole
 sign-off run (``runs/r09_route.rst``). R10 is the RTL of commit 72dbb68 on
 the same flow, at 4 threads, judged at global route (``runs/r10_rtl.rst``).
+R11 is R10's RTL with the retransmit output register placed beside its pins and
+the log_end leaf split, at 8 threads (``runs/r11_pin_registers.rst``).
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
 (R07, at commit b2ad062). It is written by ``signoff run signoff/rlu.toml --record`` and is not
