@@ -141,18 +141,21 @@ and mutants on the RTL before the change of R10.
   specification's power estimates, so those figures are estimates. The kit
   has no layout for the SRAM macros, so they are empty cells in the GDS and
   sign-off checks them as black boxes.
-- CI took 24.2 minutes (1,451 s) at the last landing, from a clean clone
-  with an empty HOME, over the 20 minutes it should keep to. Global
-  placement is most of it. On this machine at 8 threads it took 9.5 minutes,
-  of which the Nesterov placement itself needs under one (51 s at 6 threads
-  without timing-driven mode), and the rest is the placer's own timing-driven
-  repair_design. Three changes were tried on R09's netlist, and none saved
-  enough: the unscaled wire estimate during global placement (10.5 minutes
-  at 6 threads), virtual repairs (`-keep_resize_below_overflow 0`, over 15
-  minutes, stopped), and one timing-driven reweighting instead of two (about
-  9 minutes at 6 threads). The early sign-off on the floorplan database
-  beside placement would save 2 minutes, but it leaves 13,136 scan pins
-  unchecked, so CI keeps it on the placed database.
+- CI took 23.7 minutes (1,424 s) at the last landing, over the 20 minutes it
+  should keep to. Timing each step showed where the rest went: the power
+  grid check (`check_power_grid`) takes one to two minutes a net, and it ran
+  at the end of the grid stage and again, on the same unchanged grid, before
+  global placement. CI now runs it once. The static IR analysis at the
+  floorplan became a stage of its own that placement needs and CI does not,
+  global placement in CI takes up to 14 threads (the function job has ended
+  by then), and the early sign-off runs beside the floorplan check. A dry
+  run of `.ci/run` from a clean clone with an empty HOME passed, but it ran
+  at low priority beside a detailed route and another flow run, so its
+  28.7 minutes say nothing of the time; each step now prints its seconds.
+  Timing-driven global placement remains the longest step. The placer's own
+  repair and rebuffering take most of it, and three placement changes tried
+  on R09's netlist saved too little (the unscaled wire estimate, virtual
+  repairs, and one reweighting instead of two).
 - R09 ran from an empty build folder on a new machine, but the pieces of
   `make signoff` ran side by side rather than as the one target, and its
   record counts three pending rows that R09 had fixed (`runs/r09_route.rst`).
