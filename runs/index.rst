@@ -37,6 +37,9 @@ R10 72dbb68 place    -37.1     -4,662   not run   n/a not run  64,321 cells
 R11 bb05161 place    -45.7     -14,258  not run   n/a not run  64,510 cells
             cts      -75.9     -21,646  +14.5     n/a n/a      n/a
             grt      -52.2     -12,287  +10.2     n/a 0        68,132 cells, 52.0%
+            route    n/a       n/a      n/a       0   0        620,600 um of wire
+            eco      -34.8     -1,862   -3.6 (FF) n/a n/a      814 flavour swaps
+            sign-off -50.5     -2,357   +2.4 (FF) 0   n/a      68,132 cells, 52.0%
 === ======= ======== ========= ======== ========= === ======== ===================
 
 
@@ -61,5 +64,5 @@ R11 is R10's RTL with the retransmit output register placed beside its pins and
 the log_end leaf split, at 8 threads (``runs/r11_pin_registers.rst``).
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
-(R07, at commit b2ad062). It is written by ``signoff run signoff/rlu.toml --record`` and is not
+(R11, at commit 9e11911). It is written by ``signoff run signoff/rlu.toml --record`` and is not
 edited by hand.

@@ -83,7 +83,78 @@ The last but one is new. ``ackN_ready`` is combinational from the lane's
 registers and from ``u_quorum.gap_window``, one register far inside that
 feeds all six lanes, and R09 had passed it by 2.4 ps after the ECO.
 
+Detailed route and ECO
+----------------------
+
+Detailed routing ended with 0 violations after 2 h 13 min at 8 threads,
+30.5 GB at its peak, with 620,600 um of wire and 730,508 vias.
+
+The first ECO run stopped on its own footprint check::
+
+    [ERROR FLW-0118] ECO vt: hold30280 went from HB4xp67_ASAP7_75t_R to BUFx4_ASAP7_75t_SL
+
+The flavour swap had taken a plain buffer of another size for a hold cell,
+whose faster flavours are barred. Hold cells are now kept out of the swap
+(commit c7ff39b), and the ECO ran again:
+
+======================== ================== ==================
+ECO step, on the route's  before             after
+extracted wires
+======================== ================== ==================
+vt (SS)                  -56.6, -6,174 ps   -34.8, -1,862 ps
+vt-hold (FF hold)        -15.4 ps           -3.6 ps
+======================== ================== ==================
+
+It made 805 swaps for setup and 9 for hold, and SLVT stands at 25.4%.
+
+Sign-off
+--------
+
+The whole ``signoff`` configuration ran in the project's checkout at commit
+9e11911 (RTL of 72dbb68, flow of bb05161 with the ECO fix), with the lock
+compared and ``--record``. The flow's stages and the own checks ran in a
+copy of that commit, and the pieces of ``make signoff`` ran side by side
+rather than as the one target.
+
+Setup at SS misses by 50.5 ps on 234 of 14,623 endpoints (TNS -2.36 ns),
+worst from ``ack2_data[35]`` into the lane's port register ``port_seq``, a
+three-cell path across 88 um. The ECO's own extraction had read -34.8 ps.
+Port skew at SS fails at 57.2 ps against 47.1, on 32 of 1,895 port
+registers of the ingress (``u_ingress.port_data[135]`` clocked 57 ps after
+the mean), while TT and FF pass at 44.1 and 36.9 ps. The own clock report on
+R11's global-route database read at most 34.7 ps at SS, so the west strip's
+clock grew late in routing. R09 passed at 42.1 ps. The cause was not traced
+in this run.
+
+============================ ============= ======================================
+Item                         R09           R11
+============================ ============= ======================================
+Setup at SS, WNS and TNS     -72.1, -17.3  -50.5 ps, -2.36 ns, 234 endpoints
+Output setup at SS           +2.4 ps       +7.2 ps (``ack2_ready``)
+Setup at TT                  +94.7 ps      +94.4 ps
+Hold at SS and FF            +8.5, +1.6    +13.3, +2.4 ps
+Data slew at SS              290.9 ps      303.4 ps
+Clock slew at TT             65.6 ps       45.2 ps
+Port skew at SS              42.1 ps       57.2 ps (fails)
+Static IR, VDD and VSS       0.96, 1.84%   0.97%, 1.43% at 88.2 mW
+DRC, LVS, routing, gate-level pass         pass
+Mutants                      29 of 30      29 of 30, 19 of 20
+============================ ============= ======================================
+
+The verdict is SIGNOFF FAIL, with 26 checks passed, slack open under its
+row, and clocks failed on port skew, which had no row. The row was added
+after the run. ``runs/signoff.csv`` holds this run's figures.
+
+Own checks on the same database: the floorplan check passes (52.0% of the L,
+SLVT 25.4%), the scan shift passes through all 8 chains, the reset X check
+passes on the RTL and the netlist, and the views were built and all 9
+readbacks pass. WNS correlation passes, with global route at -52.2 ps and
+sign-off at -50.5 ps, although the ECO's swaps lie between them. RC
+correlation fails as listed, with 39.9% of 8,022 nets within 10%.
+
 Not checked
 -----------
 
-The sections that follow are written as the run goes on.
+- The sign-off run with the new pending row was not repeated.
+- Why the west strip's clock grew 20 ps later in routing than at global
+  route was not traced.
