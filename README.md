@@ -11,18 +11,21 @@ SRAM macros on an L-shaped outline.
 
 ![Routed rlu](doc/layout.png)
 
-The picture is painted from the final DEF of run R09 (`runs/r09_route.rst`),
+The picture is painted from the final DEF of run R11 (`runs/r11_pin_registers.rst`),
 on the frozen outline. The inset shows 4.5 x 3.7 um of cells and wires.
 
 **Status: not signed off. Release 1.0 is made from the best routed database,
-with the misses listed below.** Run R09 took the frozen RTL through detailed
-routing, the ECO stage and the whole `signoff` configuration with the lock
-compared, at commit 82a2498. Setup misses at SS by 72.1 ps on the ack lanes
-and the bitmap's flags, and 17 clock pins have up to 65.6 ps of slew at TT
-against 60. Hold, the port budgets, data slew, IR, port skew, TT setup, DRC,
-LVS, the die area goal, gate-level simulation, coverage and mutants pass.
-Each miss is listed in `signoff/pending` with its figure, run and cause.
-Only `SIGNOFF PASS` from `signoff` is signed off.
+with the misses listed below.** Run R11 took the RTL of commit 72dbb68
+through detailed routing, the ECO stage and the whole `signoff`
+configuration with the lock compared, at commit 9e11911. Setup misses at SS
+by 50.5 ps on 234 endpoints (R09: 72.1 ps on 429), and port skew at SS
+reaches 57.2 ps on 32 ingress port registers against 47.1. Hold, the port
+budgets, data and clock slew, IR, TT setup, DRC, LVS, the die area goal,
+gate-level simulation, coverage and mutants pass. The newer RTL of run R14
+(commit e2b383d) meets setup and hold at global route with no failing
+endpoint and has not been routed yet. Each miss is listed in
+`signoff/pending` with its figure, run and cause. Only `SIGNOFF PASS` from
+`signoff` is signed off.
 
 ## RTL freeze
 
@@ -72,67 +75,68 @@ does not edit, hold it as the goal `die_area_um2` of 48,700 to 49,000 um2.
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in `runs/`.
-R09's figures come from its sign-off run at commit 82a2498
-(`runs/signoff.csv`), whose sign-off run also measured the bench, coverage
-and mutants on the RTL before the change of R10.
+R11's figures come from its sign-off run at commit 9e11911
+(`runs/signoff.csv`), on the RTL of 72dbb68. R14's are from global route
+only, on the RTL of e2b383d.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C | 941.176 ps | WNS -72.1 ps, 429 endpoints, TNS -17.3 ns (R07: -116.6 ps); R10 at global route -71.7 ps against R09's -94.5 | R09 sign-off (82a2498), R10 grt (72dbb68) |
-| core_clk setup at TT | 941.176 ps | +94.7 ps | R09 sign-off |
-| Output port budgets at SS | 0 ps slack | +2.4 ps at ack1_ready | R09 sign-off |
-| Hold at SS and FF | 0 ps slack | +1.6 ps at FF, +8.5 ps at SS | R09 sign-off |
-| Data slew | 320 ps | worst 290.9 ps at SS | R09 sign-off |
-| Clock slew | 60 ps | 65.6 ps at TT on 17 of 6,568 pins (`u_ingress.log_end`) | R09 sign-off |
-| Port skew | 47.1 ps | 42.1 ps | R09 sign-off |
-| Live latency, port to port | at most 5 cycles | 4 | bench `latency`, R09 sign-off |
+| core_clk setup at SS, 0.63 V, 100 C | 941.176 ps | WNS -50.5 ps, 234 endpoints, TNS -2.36 ns (R09: -72.1 ps); R14 at global route +12.9 ps, no failing endpoint | R11 sign-off (9e11911), R14 grt (e2b383d) |
+| core_clk setup at TT | 941.176 ps | +94.4 ps | R11 sign-off |
+| Output port budgets at SS | 0 ps slack | +7.2 ps at ack2_ready | R11 sign-off |
+| Hold at SS and FF | 0 ps slack | +2.4 ps at FF, +13.3 ps at SS | R11 sign-off |
+| Data slew | 320 ps | worst 303.4 ps at SS | R11 sign-off |
+| Clock slew | 60 ps | 45.2 ps at TT (R09: 65.6 ps) | R11 sign-off |
+| Port skew | 47.1 ps | 57.2 ps at SS on 32 of 1,895 port registers (`u_ingress.port_data`); 44.1 at TT, 36.9 at FF | R11 sign-off |
+| Live latency, port to port | at most 5 cycles | 4 | bench `latency`, R11 sign-off |
 | Ack to its commit leaving | at most 12 cycles | 8 on the frontier lane, 12 through the bitmap pipeline | bench `latency` |
 | Records | one per two cycles | 2.0 cycles per record | bench `workload` |
 | Retransmit under full live load | a beat per two cycles | 1.0 cycle per beat | bench `workload` |
-| Cells | about 47,000 (ceiling 94,000) | 50,322 after synthesis (52,729 with R10's RTL); 66,191 routed (2,457 hold buffers) | R09, R10 |
-| SLVT share | at most 35% of cells | 26.1% routed, after the ECO's swaps | R09, `check_floorplan.tcl` |
-| Utilization of the L | 52% routed | 51.4% | R09, `check_floorplan.tcl` |
-| Outline (goal `die_area_um2`) | 48,700 to 49,000 um2 | 48,890 um2 | R09 sign-off |
-| Static IR drop | at most 2% per rail | VDD 0.96%, VSS 1.84% at 88.8 mW | R09 sign-off |
-| Routing, DRC, LVS | clean | router 0 violations, routing check passed; drc passed (100 of 500 windows), lvs passed | R09 sign-off |
-| Coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | R09 sign-off |
-| Mutants | 85% of 30, 70% of 20 | 96.7%, 95% on R09's RTL; 29 of 30 and 19 of 20 on R10's RTL after three new bench tests (survivors 3 and 90, see `doc/verification.rst`) | R09 sign-off, R10 |
-| Gate-level simulation | every run, four starts, both netlists | passed | R09 sign-off |
-| Scan shift through every chain | every bit | 8 chains, 6,568 flops, no mismatch on the final netlist | R09, `scan_shift.py` |
-| No unknown control output after reset | four-state | passed on the RTL and the final netlist | R09, `reset_xcheck.py` |
-| RC after global route against extraction | 10% on 90% of nets over 20 um | 38.5% of 7,115 nets, median ratio 1.006 | R09, `rc_correlation.py` |
-| Post-global-route WNS against sign-off | within 25 ps | -94.5 against -72.1 ps, 22.4 ps apart, across the ECO's swaps (-84.0 ps routed before them) | R09, `wns_correlation.py` |
-| Clock tree (own report) | port skew 47.1 ps, clock slew 60 ps, macro lead 60 +- 15 ps, cfg_clk within 15 ps | passes on R09's tree (clock slew 54.8 ps at TT on the tree database) | R09, `clock_report.tcl` |
+| Cells | about 47,000 (ceiling 94,000) | 52,729 after synthesis, 68,132 routed (1,939 hold buffers); R14: 52,946 after synthesis, 64,230 at global route (1,252 hold buffers) | R11, R14 |
+| SLVT share | at most 35% of cells | 25.4% routed, after the ECO's swaps | R11, `check_floorplan.tcl` |
+| Utilization of the L | 52% routed | 52.0% | R11, `check_floorplan.tcl` |
+| Outline (goal `die_area_um2`) | 48,700 to 49,000 um2 | 48,890 um2 | R11 sign-off |
+| Static IR drop | at most 2% per rail | VDD 0.97%, VSS 1.43% at 88.2 mW | R11 sign-off |
+| Routing, DRC, LVS | clean | router 0 violations, routing check passed; drc and lvs passed | R11 sign-off |
+| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | R11 sign-off |
+| Mutants | 85% of 30, 70% of 20 | 96.7%, 95% (survivors listed in `doc/verification.rst`) | R11 sign-off; R14's RTL the same |
+| Gate-level simulation | every run, four starts, both netlists | passed | R11 sign-off |
+| Scan shift through every chain | every bit | 8 chains, 6,652 flops, no mismatch on the final netlist | R11, `scan_shift.py` |
+| No unknown control output after reset | four-state | passed on the RTL and the final netlist | R11, `reset_xcheck.py` |
+| RC after global route against extraction | 10% on 90% of nets over 20 um | 39.9% of 8,022 nets | R11, `rc_correlation.py` |
+| Post-global-route WNS against sign-off | within 25 ps | -52.2 against -50.5 ps, 1.7 ps apart, across the ECO's swaps | R11, `wns_correlation.py` |
+| Clock tree (own report) | port skew 47.1 ps, clock slew 60 ps, macro lead 60 +- 15 ps, cfg_clk within 15 ps | passes on R11's and R14's global-route databases (port skew at SS 34.7 and 24.4 ps) | R11, R14, `clock_report.tcl` |
 | Protocol models | clean, under 5 minutes each | both clean, 4 min 41 s together | `make model` |
 
 ## Open items
 
-- Setup at SS misses by 72.1 ps on R09 (R07: 116.6 ps). The failing paths
-  run from the ack lanes' `port_seq` and from `u_ingress.log_end` through the
-  lanes' compares of B with the frontier and the log end, into `frontier` and
-  the bitmap's flags, about 40 cells deep. The RTL change of R10 (commit
-  72dbb68, `runs/r10_rtl.rst`) registers those compares a cycle early, with
-  no ack delayed, and takes global route from -94.5 to -71.7 ps. There the
-  retransmit port's `rtx_ready`, which enables all 260 flops of the output
-  register 470 ps into the cycle, and the ack pins into the new compare
-  registers lead, about 60 to 70 ps short. Both want further RTL work, a
-  registered ready and a shallower compare from the pins. R10 has not been
-  routed.
-- 17 clock pins reach 65.6 ps of slew at TT against 60. They are the
-  `log_end` registers, which R08's tree hangs on one leaf buffer of their
-  own to clock them 30 ps early.
+- Setup at SS misses by 50.5 ps on R11 (R09: 72.1 ps). The worst paths run
+  from the ack pins into the lanes' port and compare registers, and from the
+  lanes' registers into `frontier` and the bitmap's flags. The RTL of R14
+  (commits b255525 to e2b383d, `runs/r12_rtl.rst`) takes the log end out of
+  the lanes, builds the compares as kept trees and forms the ingress ready
+  beside its pin, and R14 meets setup (+12.9 ps) and hold (+10.0 ps) at
+  global route with no failing endpoint. R14 has not been routed.
+- Port skew at SS reaches 57.2 ps on R11, on 32 of the ingress port registers
+  of the west strip, against 47.1. The own clock report read at most 34.7 ps
+  on the same tree at global route, so the strip's clock grew late in
+  routing, and the cause has not been traced. R14's tree reads 24.4 ps at
+  global route.
+- R11's first ECO run stopped on its own footprint check, because the
+  flavour swap had put a plain buffer in place of a hold cell. Hold cells
+  are now kept out of the swap (`runs/r11_pin_registers.rst`).
 - The ECO stage swaps threshold flavours only (`runs/eco_stage.rst`). Its
   sessions destroy the wires of the nets that they touch, so the swaps are
   carried onto the routed database by odb in a stage of their own. The
   sizing and buffering ECO with incremental routing (`make eco-reroute`) has
   not completed a run.
-- The fitted layer RC gives 38.5% of nets within 10% on R09, against 90%.
+- The fitted layer RC gives 39.9% of nets within 10% on R11 (38.5% on R09), against 90%.
   Per-layer factors can't remove the global router's spread
   (`doc/correlation.rst`).
 - `repair_timing -setup` crashed without `-verbose` in three trials, and stops
   gaining after about 250 iterations, so the stages cap it at 600.
-- Two mutants survive (29 of 30 and 19 of 20 are caught, on R09's RTL and on
-  R10's). `doc/verification.rst` gives why each changes nothing the
+- Two mutants survive (29 of 30 and 19 of 20 are caught, on R11's RTL and on
+  R14's). `doc/verification.rst` gives why each changes nothing the
   specification defines. The bench's B
   channel hold rule is reached only by the case in `tests/cases/`.
 - The protocol messages model is cut down to run within five minutes, and
@@ -142,10 +146,9 @@ and mutants on the RTL before the change of R10.
   has no layout for the SRAM macros, so they are empty cells in the GDS and
   sign-off checks them as black boxes.
 - CI took 23.7 minutes (1,424 s) at the last landing, over the 20 minutes it
-  should keep to. Timing each step showed where the rest went: the power
-  grid check (`check_power_grid`) takes one to two minutes a net, and it ran
-  at the end of the grid stage and again, on the same unchanged grid, before
-  global placement. CI now runs it once. The static IR analysis at the
+  should keep to. The power grid check (`check_power_grid`) took 190 s for
+  both nets on a loaded machine, and it ran at the end of the grid stage and
+  again, on the same unchanged grid, before global placement. CI now runs it once. The static IR analysis at the
   floorplan became a stage of its own that placement needs and CI does not,
   global placement in CI takes up to 14 threads (the function job has ended
   by then), and the early sign-off runs beside the floorplan check. A dry
@@ -156,19 +159,20 @@ and mutants on the RTL before the change of R10.
   repair and rebuffering take most of it, and three placement changes tried
   on R09's netlist saved too little (the unscaled wire estimate, virtual
   repairs, and one reweighting instead of two).
-- R09 ran from an empty build folder on a new machine, but the pieces of
-  `make signoff` ran side by side rather than as the one target, and its
-  record counts three pending rows that R09 had fixed (`runs/r09_route.rst`).
+- R11 ran from an empty build folder, but its flow stages and own checks ran
+  in a copy of the sign-off commit and the pieces of `make signoff` side by
+  side rather than as the one target, and its verdict counts a port skew
+  miss that had no pending row yet (`runs/r11_pin_registers.rst`).
 
 ## Release 1.0
 
 Release 1.0 is tagged `release-1.0`. It is not signed off. It hands off R07,
 whose figures are those of `make signoff` at commit b2ad062, and the views
 that `make views` built and read back from it. `signoff run --release` was
-not run, since items were open. R09 is now the best routed database (setup
--72.1 ps against R07's -116.6 ps, and hold, output setup and data slew
-closed), and its views were built and read back too, but no release has been
-cut from it.
+not run, since items were open. R11 is now the best routed database (setup
+-50.5 ps against R07's -116.6 ps, with hold, output setup and slew closed,
+and port skew at SS open), and its views were built and all 9 readbacks
+pass, but no release has been cut from it.
 
 ## Using it
 
