@@ -175,6 +175,27 @@ ECO stage's 967 flavour swaps, so the two figures are not on one netlist. The
 routed database before the swaps read -84.0 ps on its own extraction in the
 ECO session, 10.5 ps from global route.
 
+Run R11 (flow at commit bb05161, the same set-up) gave a third point, on the
+RTL of 72dbb68:
+
+====== ====== ============ ==========
+Layer  Nets   Median ratio Within 10%
+====== ====== ============ ==========
+M2     876    1.137        25.5%
+M3     2,278  0.958        45.7%
+M4     2,527  1.025        44.9%
+M5     843    1.014        41.4%
+M6     1,409  0.965        30.9%
+M7     89     0.781        18.0%
+All    8,022  0.996        39.9%
+====== ====== ============ ==========
+
+The 10th and 90th percentiles are 0.78 and 1.41. Global-route WNS was
+-52.2 ps and sign-off's -50.5 ps, 1.7 ps apart, again across the ECO stage's
+swaps (814 of them). M2 reads 14% slow and M7 22% fast on this netlist, where
+R09 read 6% and 5%, so the per-layer medians move by several percent from
+one netlist to the next, and no refit was made on one run.
+
 The placement estimate had its own error, which R07 showed. Its signal wires
 use the mean of the fitted M2 to M7 figures along Steiner trees, and the
 same netlist read -53.9 ps at SS with that estimate and -134.5 ps once
