@@ -13,6 +13,7 @@
   "rtl/rlu_ingress.v",
   "rtl/rlu_lead_match.v",
   "rtl/rlu_live.v",
+  "rtl/rlu_log_end_terms.v",
   "rtl/rlu_log.v",
   "rtl/rlu_quorum.v",
   "rtl/rlu_regs.v",

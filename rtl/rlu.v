@@ -109,10 +109,10 @@ module rlu #(
   wire [2:0]   quorum;
 
   wire [47:0]  next_seq;
-  wire [47:0]  log_end;
   wire [47:0]  log_end_next;
   wire         log_full;
   wire [47:0]  base;
+  wire [47:0]  base_next;
   wire [47:0]  commit_seq;
   wire [287:0] frontier;
   wire [15:0]  context_busy;
@@ -160,7 +160,6 @@ module rlu #(
     .next_bank_busy   (next_bank_busy),
     .next_header_busy (next_header_busy),
     .next_seq         (next_seq),
-    .log_end          (log_end),
     .log_end_next     (log_end_next),
     .log_full         (log_full),
     .event_framing    (event_framing),
@@ -336,8 +335,8 @@ module rlu #(
     .seed              (seed),
     .start_seq         (start_seq),
     .replica_en        (replica_en),
-    .log_end           (log_end),
     .log_end_next      (log_end_next),
+    .base_next         (base_next),
     .base              (base),
     .commit_seq        (commit_seq),
     .ack0_valid        (ack0_valid),
@@ -467,6 +466,7 @@ module rlu #(
     .context_busy         (context_busy[CATCHUP_CONTEXTS-1:0]),
     .context_point        (context_point),
     .base                 (base),
+    .base_next            (base_next),
     .gap_window           (gap_window),
     .commit_point         (commit_point),
     .commit_open          (commit_open),

@@ -13,8 +13,8 @@ module rlu_ack (
   input  wire [47:0]  start_seq,
   input  wire [5:0]   replica_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  wire [47:0]  log_end,
   input  wire [47:0]  log_end_next,
+  input  wire [47:0]  base_next,
   /* verilator lint_on UNUSEDSIGNAL */
   input  wire [47:0]  base,
   input  wire [47:0]  commit_seq,
@@ -90,7 +90,18 @@ module rlu_ack (
   assign ack4_ready = ack_ready[4];
   assign ack5_ready = ack_ready[5];
 
-  wire [9:0] log_end_offset = log_end[9:0] - base[9:0];
+  // The cut of the acks' bits at L and L's offset from the base come from one set of registers for
+  // all lanes, loaded from the next values of L and the base, so that no lane cone starts at L.
+  wire [63:0] below_end;
+  wire [9:0]  log_end_offset;
+
+  rlu_log_end_terms u_log_end_terms (
+    .clk            (clk),
+    .log_end_next   (log_end_next[9:0]),
+    .base_next      (base_next[9:0]),
+    .below_end      (below_end),
+    .log_end_offset (log_end_offset)
+  );
 
   wire [5:0]   job_waiting;
   wire [5:0]   job_merge;
@@ -115,7 +126,7 @@ module rlu_ack (
         .start_seq         (start_seq),
         .replica_enable    (replica_en[replica]),
         .commit_seq        (commit_seq),
-        .log_end           (log_end[9:0]),
+        .below_end         (below_end),
         .log_end_next      (log_end_next[47:6]),
         .log_end_offset    (log_end_offset),
         .base              (base),

@@ -13,7 +13,7 @@ module rlu_ack_lane (
   input  wire [47:0]  start_seq,
   input  wire         replica_enable,
   input  wire [47:0]  commit_seq,
-  input  wire [9:0]   log_end,
+  input  wire [63:0]  below_end,
   input  wire [47:6]  log_end_next,
   input  wire [9:0]   log_end_offset,
   input  wire [47:0]  base,
@@ -120,9 +120,9 @@ module rlu_ack_lane (
   wire        behind = port_seq[47] ^ base[47] ^ upper_borrow;
   wire        ahead = near ? (seq_offset > log_end_offset) : ~behind;
 
-  // gap request check and clip
+  // gap request check and clip, with L - B taken from the offsets
   wire [9:0] gap_count = port_bits[9:0];
-  wire [9:0] gap_room = log_end[9:0] - port_seq[9:0];
+  wire [9:0] gap_room = log_end_offset - seq_offset;
   wire       gap_ok = near & (seq_offset < log_end_offset) & (gap_count != 10'd0) & (gap_count <= 10'd512);
   wire [9:0] gap_clipped = (gap_count > gap_room) ? gap_room : gap_count;
 
@@ -135,7 +135,6 @@ module rlu_ack_lane (
   wire        lead_above = |lead_above_terms;
 
   // bits held by the ack, cut at the log end
-  wire [63:0] below_end = ~({64{1'b1}} << log_end[5:0]);
   wire [63:0] held = end_block ? (port_bits & below_end) : port_bits;
 
   wire        base_above = near & lead_above;

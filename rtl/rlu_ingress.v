@@ -28,7 +28,6 @@ module rlu_ingress (
   output reg  [1:0]   next_header_busy,
 
   output reg  [47:0]  next_seq,
-  output reg  [47:0]  log_end,
   output wire [47:0]  log_end_next,
   output reg          log_full,
   output reg          event_framing,
@@ -146,8 +145,10 @@ module rlu_ingress (
       next_seq <= next_seq + 48'd1;
   end
 
-  // The ack lanes compare the log end with their port registers a cycle early, so its next value is
-  // an output too.
+  // log end L
+  // The ack lanes register everything they take from L a cycle early, so only its next value leaves.
+  reg [47:0] log_end;
+
   assign log_end_next = reset ? 48'd0 :
                         seed ? start_seq :
                         log_end_step ? log_end + 48'd1 : log_end;

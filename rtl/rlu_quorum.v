@@ -25,6 +25,7 @@ module rlu_quorum #(
   input  wire [10*CATCHUP_CONTEXTS-1:0] context_point,
 
   output reg  [47:0]  base,
+  output wire [47:0]  base_next,
   output reg          gap_window,
   output reg  [10:0]  commit_point,
   output reg          commit_open,
@@ -224,13 +225,12 @@ module rlu_quorum #(
     end
   end
 
-  always @(posedge clk) begin
-    if (reset)
-      base <= 48'd0;
-    else if (seed)
-      base <= start_seq;
-    else if ((phase == 2'd3) & ~skip & ~gap_parking)
-      base <= base + {38'd0, lowest};
-  end
+  // The ack lanes take the base's next value for the log end offset, which rlu_ack registers.
+  assign base_next = reset ? 48'd0 :
+                     seed ? start_seq :
+                     ((phase == 2'd3) & ~skip & ~gap_parking) ? base + {38'd0, lowest} : base;
+
+  always @(posedge clk)
+    base <= base_next;
 
 endmodule

@@ -8,8 +8,7 @@ module lane_equiv (
   input  wire         replica_enable,
   input  wire [47:0]  commit_seq,
   input  wire [47:0]  log_end_next,
-  input  wire [9:0]   log_end_offset,
-  input  wire [47:0]  base,
+  input  wire [47:0]  base_next,
   input  wire         gap_window,
   input  wire         ack_valid,
   input  wire [1:0]   ack_kind,
@@ -30,11 +29,28 @@ module lane_equiv (
   always @(posedge step)
     clk <= ~clk;
 
-  // log end register of rlu_ingress
+  // log end register of rlu_ingress and base register of rlu_quorum
   reg [47:0] log_end;
+  reg [47:0] base;
 
-  always @(posedge clk)
+  always @(posedge clk) begin
     log_end <= log_end_next;
+    base <= base_next;
+  end
+
+  // The old lane takes L's offset as rlu_ack computed it, and the new one the registers that rlu_ack
+  // now shares among its lanes.
+  wire [9:0]  old_log_end_offset = log_end[9:0] - base[9:0];
+  wire [63:0] below_end;
+  wire [9:0]  new_log_end_offset;
+
+  rlu_log_end_terms u_log_end_terms (
+    .clk            (clk),
+    .log_end_next   (log_end_next[9:0]),
+    .base_next      (base_next[9:0]),
+    .below_end      (below_end),
+    .log_end_offset (new_log_end_offset)
+  );
 
   // both lanes
   wire         old_ack_ready, new_ack_ready;
@@ -77,7 +93,7 @@ module lane_equiv (
     .replica_enable    (replica_enable),
     .commit_seq        (commit_seq),
     .log_end           (log_end),
-    .log_end_offset    (log_end_offset),
+    .log_end_offset    (old_log_end_offset),
     .base              (base),
     .gap_window        (gap_window),
     .ack_valid         (ack_valid),
@@ -125,9 +141,9 @@ module lane_equiv (
     .start_seq         (start_seq),
     .replica_enable    (replica_enable),
     .commit_seq        (commit_seq),
-    .log_end           (log_end[9:0]),
+    .below_end         (below_end),
     .log_end_next      (log_end_next[47:6]),
-    .log_end_offset    (log_end_offset),
+    .log_end_offset    (new_log_end_offset),
     .base              (base),
     .gap_window        (gap_window),
     .ack_valid         (ack_valid),
@@ -224,13 +240,16 @@ module lane_equiv (
       assert (new_event_gap_invalid == old_event_gap_invalid);
       assert (new_event_ack_kind == old_event_ack_kind);
 
-      // Invariants that make the proof inductive: both lanes hold the same state, and the new
-      // lane's compare registers match B, the frontier and the log end while B is valid.
+      // Invariants that make the proof inductive: both lanes hold the same state, the shared
+      // registers match L and the base, and the new lane's compare registers match B, the frontier
+      // and the log end while B is valid.
       assert (new_open == old_open);
       assert (new_port_valid == old_port_valid);
       assert (new_peek_ok == old_peek_ok);
       assert (new_job_busy == old_job_busy);
       assert (job_flight == old_job_busy);
+      assert (below_end == ~({64{1'b1}} << log_end[5:0]));
+      assert (new_log_end_offset == old_log_end_offset);
       if (old_port_valid) begin
         assert (new_port_kind == old_port_kind);
         assert (new_port_bits == old_port_bits);
