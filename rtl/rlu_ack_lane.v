@@ -197,14 +197,16 @@ module rlu_ack_lane (
   assign flag_full = walk_full;
 
   // frontier and the source of its next value
+  // The sources are kept, so that the compare registers below AND them with accept and a compare
+  // in one gate.
   wire [41:0] frontier_next_block = frontier[47:6] + 42'd1;
   wire        merge_end = job_done & job_merge;
-  wire        to_commit = replica_enable & ~lane_enabled;
-  wire        to_up = ~to_commit & (merge_end ? merge_leave : (apply & jump));
-  wire        to_merged = ~to_commit & merge_end & ~merge_leave;
-  wire        to_seq = ~to_commit & ~merge_end & apply & fast & walk & walk_found;
-  wire        to_seq_up = ~to_commit & ~merge_end & apply & fast & walk & ~walk_found;
-  wire        to_self = ~(to_commit | to_up | to_merged | to_seq | to_seq_up);
+  (* keep *) wire to_commit = replica_enable & ~lane_enabled;
+  (* keep *) wire to_up = ~to_commit & (merge_end ? merge_leave : (apply & jump));
+  (* keep *) wire to_merged = ~to_commit & merge_end & ~merge_leave;
+  (* keep *) wire to_seq = ~to_commit & ~merge_end & apply & fast & walk & walk_found;
+  (* keep *) wire to_seq_up = ~to_commit & ~merge_end & apply & fast & walk & ~walk_found;
+  (* keep *) wire to_self = ~(to_commit | to_up | to_merged | to_seq | to_seq_up);
 
   always @(posedge clk) begin
     if (reset) begin
@@ -232,6 +234,8 @@ module rlu_ack_lane (
   // compare and one gate. A kept B means a stalled port, where the frontier can only move by a
   // merge. A seed, a reset, or NC loaded without a beat taken leaves the port empty, and these cases
   // are not compared. The registers are exact whenever port_valid is set.
+  // Every compare result below is kept whole. Synthesis sees no input delay at the ack ports and
+  // would otherwise move accept to the start of a compare chain.
   wire [41:0] ack_block = ack_body[47:6];
   wire [10:0] ack_low = ack_body[10:0];
   wire [10:0] up_point = {frontier_next_block[4:0], 6'd0};
@@ -240,33 +244,37 @@ module rlu_ack_lane (
   wire [10:0] seq_up_point = {next_block[4:0], 6'd0};
 
   // B against the log end
-  wire end_taken;
+  (* keep *) wire end_taken;
+  (* keep *) wire end_kept;
 
   rlu_block_match u_end_taken (.seq (ack_block), .point (log_end_next), .equal (end_taken));
+  rlu_block_match u_end_kept (.seq (port_seq[47:6]), .point (log_end_next), .equal (end_kept));
 
   // B's block against the frontier's
-  wire commit_block_taken;
-  wire up_block_taken;
-  wire self_block_taken;
-  wire seq_block_taken;
-  wire seq_up_block_taken;
+  (* keep *) wire commit_block_taken;
+  (* keep *) wire up_block_taken;
+  (* keep *) wire self_block_taken;
+  (* keep *) wire seq_block_taken;
+  (* keep *) wire seq_up_block_taken;
+  wire up_block_kept;
 
   rlu_block_match u_commit_block (.seq (ack_block), .point (commit_seq[47:6]), .equal (commit_block_taken));
   rlu_block_match u_up_block (.seq (ack_block), .point (frontier_next_block), .equal (up_block_taken));
   rlu_block_match u_self_block (.seq (ack_block), .point (frontier[47:6]), .equal (self_block_taken));
   rlu_block_match u_seq_block (.seq (ack_block), .point (port_seq[47:6]), .equal (seq_block_taken));
   rlu_block_match u_seq_up_block (.seq (ack_block), .point (next_block), .equal (seq_up_block_taken));
+  rlu_block_match u_up_block_kept (.seq (port_seq[47:6]), .point (frontier_next_block), .equal (up_block_kept));
 
-  wire frontier_block_kept = to_up ? (frontier_next_block == port_seq[47:6]) : frontier_block;
+  (* keep *) wire frontier_block_kept = to_up ? up_block_kept : frontier_block;
 
   // B above the frontier, which 11 bits decide because both lie within 512 of each other whenever
   // the ack is applied
-  wire commit_lead_taken;
-  wire up_lead_taken;
-  wire merged_lead_taken;
-  wire seq_lead_taken;
-  wire seq_up_lead_taken;
-  wire self_lead_taken;
+  (* keep *) wire commit_lead_taken;
+  (* keep *) wire up_lead_taken;
+  (* keep *) wire merged_lead_taken;
+  (* keep *) wire seq_lead_taken;
+  (* keep *) wire seq_up_lead_taken;
+  (* keep *) wire self_lead_taken;
   wire up_lead_kept;
   wire merged_lead_kept;
 
@@ -279,10 +287,10 @@ module rlu_ack_lane (
   rlu_lead_match u_up_lead_kept (.seq (port_seq[10:0]), .point (up_point), .above (up_lead_kept));
   rlu_lead_match u_merged_lead_kept (.seq (port_seq[10:0]), .point (merged_point), .above (merged_lead_kept));
 
-  wire lead_above_kept = to_up ? up_lead_kept : to_merged ? merged_lead_kept : lead_above;
+  (* keep *) wire lead_above_kept = to_up ? up_lead_kept : to_merged ? merged_lead_kept : lead_above;
 
   always @(posedge clk) begin
-    end_block <= accept ? end_taken : (log_end_next == port_seq[47:6]);
+    end_block <= accept ? end_taken : end_kept;
 
     frontier_block_terms <= {
       ~accept & frontier_block_kept,
