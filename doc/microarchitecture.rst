@@ -180,13 +180,33 @@ anything else                                   nothing
 A job carries every held bit of B's block, also those below B, because bits
 below the frontier are never read.
 
-Three compares of B are registered instead of being made in the lane cycle.
-They used to sit at the start of the lane's longest paths, which ran from
-``port_seq`` and the log end through two 42-bit equalities and the 11-bit
-difference of B and f, then the cut at L, both first-zero searches and the
-frontier's select into f and the word flags, about 40 cells in all (run R07).
-They are now computed at the edge that loads B or moves f or L, from the next
+The lane's longest paths run through the cut at L, both first-zero searches
+and the frontier's select into f and the word flags, about 40 cells in all
+(run R07). Whatever these paths need from L and from the compares of B is
+therefore computed at the edge that loads B or moves f or L, from the next
 values of these, so the lane cycle starts at a flop.
+
+Two terms depend on L and the base alone, so ``rlu_ack`` registers them once
+(``rlu_log_end_terms``) and all six lanes share them. With them no lane logic
+reads L. In R10 L launched the worst paths of the block, through the decode
+of L[5:0] into the cut (at global route, -69.7 ps into the lanes' frontiers
+and -60 ps into the bitmap's flags).
+
+====================== ================================================ ====================================
+Register               Holds                                            Computed from
+====================== ================================================ ====================================
+``below_end``          one bit for every position of a block below      ``log_end_next[5:0]``
+                       L[5:0], the cut applied when ``end_block`` is set
+``log_end_offset``     L - base in 10 bits, for ``ahead`` and the gap   ``log_end_next[9:0]`` and
+                       request's check and clip                         ``base_next[9:0]``
+====================== ================================================ ====================================
+
+``base_next`` is the value that ``rlu_quorum``'s base register takes at every
+edge. Its low 10 bits are a 10-bit add of two registers, which leaves room for
+the subtraction. The gap request's room L - B is found as ``log_end_offset``
+minus B's offset, which is the same in 10 bits.
+
+Three compares of B are registered per lane.
 
 ========================== =============================================== ==========================================
 Register                   Holds                                           Computed from
@@ -223,20 +243,53 @@ which is all the lane reads them for. ``flag_word`` and ``flag_full`` can then
 differ from what a direct compare gives while ``flag_set`` is low, and the
 bitmap ignores them there.
 
-The ack's bits pass one compare and one AND gate on the way to these
-registers. The compares are ``rlu_block_match`` (42-bit equality) and
-``rlu_lead_match`` (11-bit lead, with the borrow split at bit 6 so that the
-late positions of the walk and of the merge pass only a 6-bit compare). Both
-keep their partial results, because synthesis sees no input delay at the ack
-ports and would otherwise stretch the compares into chains longer than the
-half cycle that the ports leave. ``rlu_ingress`` gives the log end's next value as
-``log_end_next`` (``START_SEQ`` at a seed, L + 1 after a kept record, else L)
-through ``rlu_ack`` to the lanes.
+The ack's bits pass one compare and one gate on the way to these registers,
+and ``ackN_valid`` passes only ``accept`` and that gate. Every register has a
+compare for the beat taken at the edge and one for B kept in the port, and
+``accept`` picks between them last: by a multiplexer for ``end_block``, and in
+the AND with a source's select for the terms. The compares are
+``rlu_block_match`` (42-bit equality, from 3-bit compares and ANDs of at most
+three) and ``rlu_lead_match`` (11-bit lead from 3-bit magnitude compares, with
+the low six bits joining last so that the late positions of the walk and of
+the merge pass only a 6-bit compare and one gate). ``rlu_ingress`` gives the log
+end's next value as ``log_end_next`` (``START_SEQ`` at a seed, L + 1 after a
+kept record, else L) through ``rlu_ack`` to the lanes.
 
-B's distance from the base (``near``, ``behind`` and ``ahead``) is still found
-in the lane cycle. It only gates ``apply`` at the end of the cone, well after
-the walks have started, and the base's next value comes from a 48-bit add in
-``rlu_quorum``, so compares with it from the ack port would not fit.
+Synthesis sees no input delay at the ack ports, so it orders a wide compare
+by the arrival of its other side and can put the ack's bits, or ``accept``, at
+the far end of a chain. In R10 ``ack0_valid`` reached ``end_block`` through a
+10-stage NAND3/NOR3 ladder, 15 to 17 cells and -62 ps at global route. Every
+level of the compares, both compares of each register and the sources'
+selects (``to_commit`` to ``to_self``) therefore carry the ``keep``
+attribute, which fixes the depth. ORFS synthesis at SS, timed with ideal
+clocks and no wires, gives:
+
+============================================ ================ ================
+Path (worst)                                 Before           After
+============================================ ================ ================
+L to a lane's ``frontier``                   27 cells, 753 ps no path
+L to the bitmap's flags                      21 cells, 734 ps no path
+any register to a lane's ``frontier``        27 cells, 753 ps 29 cells, 667 ps
+any register to the bitmap's flags           21 cells, 734 ps 24 cells, 652 ps
+``ackN_valid`` to a compare register         15 cells, 820 ps 3 cells, 594 ps
+an ack port to ``end_block``                 15 cells, 820 ps 9 cells, 696 ps
+an ack port to ``frontier_block_terms``      12 cells, 846 ps 10 cells, 798 ps
+an ack port to ``lead_above_terms``          11 cells, 896 ps 12 cells, 876 ps
+============================================ ================ ================
+
+Arrival times count from the clock edge, with the ack ports' 470 ps of input
+delay, and cells include the buffer after the port. The paths from
+``ackN_data`` into ``lead_above_terms`` still take about 400 ps, and those into
+``frontier_block_terms`` about 330 ps, against the 300 ps that a port path gets
+at SS after placement. They are the next ones to split into registered
+partial compares.
+
+B's distance from the base (``near``, ``behind`` and the compare of B's offset
+with ``log_end_offset`` in ``ahead``) is still found in the lane cycle. It only
+gates ``apply`` at the end of the cone, well after the walks have started.
+``near`` and ``behind`` need the whole base, whose next value comes from a
+48-bit add in ``rlu_quorum``, and a compare of the offsets from the ack port
+would put a 10-bit subtraction behind the port, so neither would fit.
 
 Bitmap pipeline
 ~~~~~~~~~~~~~~~
@@ -405,15 +458,16 @@ Signal         Width Meaning
 From ``rlu_ingress``
 ~~~~~~~~~~~~~~~~~~~~
 
-============== ===== ========================================================
-Signal         Width Meaning
-============== ===== ========================================================
-``log_end``    48    L, one past the newest record whose second beat is in
-                     the log. It advances at the edge that writes that beat,
-                     so in the cycle after L becomes s + 1 both beats and the
-                     header of s can be read. Loaded from ``start_seq`` at
-                     the seed edge.
-============== ===== ========================================================
+================ ===== ======================================================
+Signal           Width Meaning
+================ ===== ======================================================
+``log_end_next`` 48    the value that L takes at the next edge. L is one past
+                       the newest record whose second beat is in the log. It
+                       advances at the edge that writes that beat, so in the
+                       cycle after L becomes s + 1 both beats and the header
+                       of s can be read. Loaded from ``start_seq`` at the
+                       seed edge. L itself stays in ``rlu_ingress``.
+================ ===== ======================================================
 
 ``rlu_ingress`` takes ``base[9:0]`` for its full check. The base must be a
 register output, loaded from ``start_seq`` at the seed edge, and never
@@ -431,8 +485,9 @@ enabled.
 Signal                Width Dir  Meaning
 ===================== ===== ==== ==============================================
 ``scan_en``           1     in   test enable of its clock gates
-``log_end``           48    in   L from ``rlu_ingress``
+``log_end_next``      48    in   L's next value from ``rlu_ingress``
 ``base``              48    in   from ``rlu_quorum``
+``base_next``         48    in   the base's next value from ``rlu_quorum``
 ``ackN_valid``        1     in   port, N = 0 to 5
 ``ackN_data``         128   in   port
 ``ackN_ready``        1     out  port, low in reset and while ``enable`` is 0
@@ -478,6 +533,8 @@ and ``quorum``.
 Signal                     Width Dir  Meaning
 ========================== ===== ==== ===========================================
 ``base``                   48    out  log base, register, never moves back
+``base_next``              48    out  the value that ``base`` takes at the next
+                                      edge, for ``rlu_ack``
 ``quorum_invalid``         1     out  level, ``STATUS.QUORUM_INVALID``
 ``event_quorum_invalid``   1     out  pulse when the condition starts while
                                       enabled

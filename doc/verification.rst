@@ -677,9 +677,12 @@ try random traffic or resets longer than the minimum.
 The lane equivalence proof (``make lane-equiv``) was written when the lane's
 compares of B moved a cycle ahead. The script takes the lane of c081d0c from
 git into ``build/``, and the harness (``formal/ack_lane_equiv/lane_equiv.sv``)
-drives it and the current lane with the same inputs. The old lane's log end
-comes from a register loaded with ``log_end_next`` at every edge, as in
-``rlu_ingress``. The first two edges are in reset, and registers without a
+drives it and the current lane with the same inputs. The log end and the base
+come from registers loaded with ``log_end_next`` and ``base_next`` at every
+edge, as in ``rlu_ingress`` and ``rlu_quorum``. The old lane takes L's offset
+from the base as ``rlu_ack`` used to compute it, and the new lane takes the cut
+and the offset from an instance of ``rlu_log_end_terms``, the module that
+``rlu_ack`` shares among its lanes. The first two edges are in reset, and registers without a
 reset start from any value, each lane its own. Every output is asserted equal
 in every cycle, except these, which are asserted only while they are read:
 
@@ -700,9 +703,9 @@ unit disabled, or with the lane disabled). Without the last one a
 two lanes from the start. The clock gate is the kit's cell model from
 ``sim/cells``, a latch open while the clock is low, so the proof runs with a
 step for each clock phase (``multiclock on``). Internal registers of both lanes
-are exposed by the script, and the harness asserts them equal, and the new
-compare registers equal to the compares they replace while ``port_valid`` is
-set. With these the proof closes by k-induction at depth 6 (three cycles) in
+are exposed by the script, and the harness asserts them equal, the shared
+registers equal to the terms of L and the base, and the new compare registers
+equal to the compares they replace while ``port_valid`` is set. With these the proof closes by k-induction at depth 6 (three cycles) in
 about two minutes. On the bad case the base case finds a counterexample at
 step 15: a merge stays in the word while B waits, the wrong term drops
 ``frontier_block``, and ``flag_set`` differs in the next lane cycle.
