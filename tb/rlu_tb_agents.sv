@@ -110,14 +110,19 @@ package rlu_tb_pkg;
       script.push_back(beat);
     endfunction
 
-    // what a scripted ack claimed is held from now on
+    // What a scripted ack claimed is held from now on. Deleting inside a
+    // foreach ends Verilator 5.046's walk of the array after the first delete,
+    // so the sequences passed over are collected first.
     function void claim(seq_t frontier);
+      seq_t passed[$];
       if (sdiff(frontier, contiguous) <= 0)
         return;
       contiguous = frontier;
       foreach (held[s])
         if (sdiff(s, contiguous) < 0)
-          held.delete(s);
+          passed.push_back(s);
+      foreach (passed[i])
+        held.delete(passed[i]);
       while (held.exists(contiguous)) begin
         held.delete(contiguous);
         contiguous = contiguous + 1;
