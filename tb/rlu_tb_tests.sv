@@ -1679,6 +1679,9 @@
       wait_commit(s + 48'd201, 100, "counterexample 5");
       all_ack(s + 48'd260);
 
+      // L in the last block before the wrap, with bits 6 to 47 all 1
+      kept_ack_at_log_end(s + 48'd256);
+
       // 6: two acks on one word in consecutive cycles, one lap on from S + 64
       x = s + 48'd576;
       set_quorum(4);
@@ -1886,6 +1889,27 @@
         x = x + 48'd64;
       end
       wait_cycles(20);
+    endtask
+
+    // An ack sent right behind one that stores a bit waits at its port while
+    // the store is in flight. Its B lies in L's block, at x + 30 with L at
+    // x + 40, and its bitmap runs from B to the end of the block. Only the
+    // bits below L are kept, so every frontier stops at L.
+    task kept_ack_at_log_end(seq_t x);
+      string what;
+      what = $sformatf("ack behind a store, bits from B past L = %0d", x + 48'd40);
+      fill_to(x + 48'd40);
+      all_ack(x + 48'd4);
+      clear_errors(6'h3F);
+      wait_cycles(40);
+
+      send_all(x + 48'd4, block_bits(6, 6));
+      send_all(x + 48'd30, block_bits(30, 63));
+      scripts_drain();
+      wait_cycles(30);
+      expect_frontiers(x + 48'd40, what);
+      expect_register(REG_ERR_STATUS, 0, what);
+      all_ack(x + 48'd40);
     endtask
 
     // An ack sent in the cycle after one that starts a merge waits while the
