@@ -1913,14 +1913,14 @@
     endtask
 
     // An ack sent in the cycle after one that starts a merge waits while the
-    // merge moves the frontier within its word. Its B lies one or more blocks
-    // above f, at a position in its block below the merged frontier's, and it
-    // must still take every frontier to B.
-    task kept_ack_over_merge(seq_t x, int low, int blocks);
+    // merge moves the frontier within its word. Its B lies either in f's block
+    // above the merged frontier, or one or more blocks above f at a position
+    // below the merged frontier's, and it must still take every frontier to B.
+    task kept_ack_over_merge(seq_t x, int low, int blocks, int position);
       seq_t far;
       string what;
-      far = x + 48'(64 * blocks + low - 5);
-      what = $sformatf("ack %0d blocks above a merge from %0d in word %0d", blocks, low, x[8:6]);
+      far = x + 48'(64 * blocks + position);
+      what = $sformatf("ack at %0d, %0d blocks above a merge from %0d in word %0d", position, blocks, low, x[8:6]);
       fill_to(x + 48'(64 * blocks + 64));
       all_ack(x + 48'(low));
       wait_cycles(20);
@@ -1944,9 +1944,16 @@
       replicas_manual();
       x = {model.next_seq[47:6], 6'b0} + 48'd64;
       for (int k = 0; k < 4; k++) begin
-        kept_ack_over_merge(x, k % 2 == 0 ? 10 : 38, 1 + k / 2);
+        int low;
+        low = k % 2 == 0 ? 10 : 38;
+        kept_ack_over_merge(x, low, 1 + k / 2, low - 5);
         x = x + 48'(64 * (2 + k / 2));
       end
+
+      // B in the merge's own block, four above the merged frontier
+      kept_ack_over_merge(x, 10, 0, 16);
+      x = x + 48'd64;
+      kept_ack_over_merge(x, 38, 0, 44);
       wait_cycles(20);
     endtask
 
