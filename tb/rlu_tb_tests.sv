@@ -1810,6 +1810,9 @@
       set_quorum(2);
       enable_sweep(6'b001111, 3);
       enable_sweep(6'b111100, 2);
+
+      // the control's B at x + 24, whose highest bit apart from NC's is bit 3
+      enable_sweep(6'b110000, 5, 24);
       set_quorum(4);
       settle("model");
     endtask
@@ -1959,11 +1962,12 @@
 
     // Replicas enabled by one write of REPLICA_EN while two others hold NC at
     // x + 20, each sending a selective ack in the same cycle, swept across the
-    // cycle in which the write acts. The control acks B = x + 23. The others
-    // ack B at or below NC in NC's block with the bits from B up to x + 25.
-    // The write acts at one edge, so the acks must be dropped by every joining
-    // replica or applied by every one of them, and the sweep must see both.
-    task enable_sweep(bit [5:0] joining, int control);
+    // cycle in which the write acts. The control acks B = x + control_at, above
+    // NC with no bits. The others ack B at or below NC in NC's block with the
+    // bits from B up to x + 25. The write acts at one edge, so the acks must be
+    // dropped by every joining replica or applied by every one of them, and the
+    // sweep must see both.
+    task enable_sweep(bit [5:0] joining, int control, int control_at = 23);
       seq_t x;
       seq_t value;
       seq_t reached;
@@ -1990,7 +1994,7 @@
             low = 20;
             for (int r = 0; r < REPLICAS; r++)
               if (r == control)
-                send_ack(r, x + 48'd23);
+                send_ack(r, x + 48'(control_at));
               else if (joining[r]) begin
                 send_ack(r, x + 48'(low), block_bits(low, 25));
                 low = low - 4;
@@ -2009,7 +2013,7 @@
             if (ack_transfer_cycle[r] != transfer)
               fail($sformatf("%s: ack of replica %0d taken at cycle %0d, the control's at %0d",
                              what, r, ack_transfer_cycle[r], transfer));
-            reached = (r == control) ? x + 48'd23 : x + 48'd26;
+            reached = (r == control) ? x + 48'(control_at) : x + 48'd26;
             read_seq(REG_FRONTIER + 12'(8 * r), value);
             if (value == x + 48'd20)
               dropped[r] = 1;
