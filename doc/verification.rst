@@ -209,9 +209,10 @@ Runs
    * - ``model``
      - The nine counterexample sequences of the protocol model, from
        S = 2^48 - 320, which include the interface's worked example of the
-       frontier rule, then the frontier walk in 16 blocks, an ack right
-       behind a merge in 4 blocks and two sweeps of replicas enabled with
-       acks in flight (see below)
+       frontier rule, with an ack that waits at its port in L's block
+       between numbers 5 and 6, then the frontier walk in 16 blocks, an ack
+       right behind a merge in 6 blocks and three sweeps of replicas enabled
+       with acks in flight (see below)
      - As listed below
      - R1, protocol model
    * - ``config``
@@ -289,6 +290,19 @@ between the ack and the disable, since the cycle in which a register write
 acts isn't visible at the ports. The 12-cycle check in number 9 is the
 interface's figure for an ack through the bitmap pipeline.
 
+Ack at the log end
+------------------
+
+Between numbers 5 and 6 every frontier stands at S + 260, in the last block
+before the wrap, X = S + 256 = 2^48 - 64. The bench sends records up to
+L = X + 40, so every bit of L from 6 to 47 is 1, and clears ``ERR_STATUS``.
+Every replica then sends two acks back to back. The first, B = X + 4 with the
+bit of X + 6, stores a bit and goes to the bitmap pipeline, so the second
+waits at the port while the store is in flight. The second has B = X + 30 and
+every bit from B to the end of the block. Only the held sequences below L
+count, so every ``FRONTIER`` must read exactly X + 40, and ``ERR_STATUS`` must
+still read 0, because the bits above L are dropped without error.
+
 Frontier walk
 -------------
 
@@ -325,51 +339,57 @@ the move off a full word to the start of the next block.
 Ack behind a merge
 ------------------
 
-The walk is followed by four blocks in which an ack comes right behind one
+The walk is followed by six blocks in which an ack comes right behind one
 that merges. Every replica sends the same acks, and every ``FRONTIER`` is
-read after steps 2 and 3. Positions are within the block X, p is 10 in the
-first and third blocks and 38 in the second and fourth, and k is 1 in the
-first two blocks and 2 in the last two.
+read after steps 2 and 3. Positions are within the block X, and p is 10 in
+the first, third and fifth blocks and 38 in the others. In the first four
+blocks B' = 64k + p - 5, with k = 1 in the first two and k = 2 in the next
+two. In the last two blocks B' = p + 6.
 
 ==== ============================================= ===========
 Step Ack from every replica                        f
 ==== ============================================= ===========
 1    B = p                                         p
 2    B = p, bit p + 1                              p
-3    B = p, bit p, then in the next cycle          64k + p - 5
-     B = 64k + p - 5 with no bits
+3    B = p, bit p, then in the next cycle          B'
+     B = B' with no bits
 ==== ============================================= ===========
 
 In step 3 the first ack merges f up to p + 2, and the second ack waits while
-the merge is in flight. Its B lies k blocks above f, at a position in its
-block below the merged frontier's, and it must still take f to B.
+the merge is in flight. In the first four blocks its B lies k blocks above f,
+at a position in its block below the merged frontier's. In the last two it
+lies in f's own block, four above the merged frontier. Either way it must
+still take f to B.
 
 Enable with acks in flight
 --------------------------
 
-Last, two sweeps enable replicas while their acks arrive, at ``QUORUM`` 2.
+Last, three sweeps enable replicas while their acks arrive, at ``QUORUM`` 2.
 Each step of a sweep takes a new block X, sends records up to X + 40 and lets
 every replica ack X + 20, so NC stands at X + 20. One write of ``REPLICA_EN``
-then disables four replicas and a second enables them again. The four send a
-selective ack in the same cycle, 0 to 11 cycles after the second write is
+then disables the joining replicas and a second enables them again. They send
+a selective ack in the same cycle, 0 to 11 cycles after the second write is
 queued, one offset a step:
 
-============ ====================================== ==================
-Replica      Ack                                    f once applied
-============ ====================================== ==================
-control      B = X + 23                             X + 23
-other three  B = X + 20, X + 16 and X + 12, with    X + 26
-             every bit from B to X + 25
-============ ====================================== ==================
+============ ======================================= ==================
+Replica      Ack                                     f once applied
+============ ======================================= ==================
+control      B = X + 23, or X + 24 in the third      B
+             sweep
+others       B = X + 20, X + 16 and X + 12 in turn,  X + 26
+             with every bit from B to X + 25
+============ ======================================= ==================
 
 Each ``FRONTIER`` must then read X + 20 (the ack was dropped) or the value in
-the table (it was applied). The four replicas are enabled by one write, so
+the table (it was applied). The joining replicas are enabled by one write, so
 their acks of one cycle must all be dropped or all be applied. Once they are
 applied at one offset they must be applied at every later one, and each sweep
 must see both outcomes. The first sweep enables replicas 0 to 3 with replica 3
 as the control, and the second replicas 2 to 5 with replica 2 as the control,
-so every replica sends the ack at or below NC once. In both sweeps the acks
-are applied from offset 6 on.
+so every replica sends the ack at or below NC once. The third enables
+replicas 4 and 5 with replica 5 as the control, whose B = X + 24 lies above
+NC = X + 20 by bit 3 of its position, while replica 4 acks X + 20. In all
+three sweeps the acks are applied from offset 6 on.
 
 Figures
 -------
@@ -594,6 +614,67 @@ Control logic caught        19 of 20 (95 %),           19 of 20 (95 %),
 Survivors                   2, 3, 8, 27 and 90         3 and 90
 ``model`` run               34,555 cycles              46,641 cycles
 All twelve runs             143,090 cycles             155,176 cycles
+=========================== ========================== ==========================
+
+Registering the cut at L in ``rlu_ack`` and building the compares of B as
+kept trees changed the draw again. The first run on that design caught 26 of
+30 over all modules (86.7 %, at the bar) and 19 of 20 in control logic, with
+two proved equivalent. Its survivors 2 and 90 are survivors 2 and 90 above.
+The other three sit in the new compares of B that are made while B waits in a
+stalled port or is taken at the edge that loads NC, each in a case that no run
+reached. The model run now has a test for each (see the sections on the ack
+at the log end, the ack behind a merge and the enable with acks in flight).
+
+===================================================== =========================================================
+Mutant                                                Test and how it fails
+===================================================== =========================================================
+``u_merged_lead_kept`` of lane 5, ``~crossed`` stuck  ack behind a merge, fifth block. FRONTIER(5) stays at
+at 0 in ``low_greater_picked`` (survivor 5)           the merged X + 12 instead of X + 16
+``u_end_kept`` of lane 3, ``point[14]`` (bit 20 of    ack at the log end. The kept ack's bits are not cut at
+L) stuck at 0 (survivor 9)                            L, and FRONTIER(3) leaves the block and reads 0 (2^48)
+                                                      instead of L = 2^48 - 24
+``u_commit_lead`` of lane 5, ``seq[3]`` stuck at 0    enable with acks in flight, third sweep. At offset 6
+in the greater compare of bits 5 to 3 (survivor 29)   replica 5's ack leaves FRONTIER(5) at NC, as if
+                                                      dropped, while replica 4 applies its own
+===================================================== =========================================================
+
+The kept lead over a merge that stays in its word had been driven only with B
+one or two blocks above f, where bits 9 to 6 of B and f differ, and never with
+B in f's own block above the merged frontier, where only the low six bits
+differ. No test had an ack wait at its port with bits past L. The model run,
+which scripts such cases, is past the wrap from number 6 on, where bit 20 of L
+is 0, so the new test sits in the last block before the wrap, where every bit
+of L from 6 to 47 is 1. In the earlier sweeps the control's B = X + 23 shares
+bits 5 to 3 with NC = X + 20 and the other acks lie at or below NC, so bit 3
+never decided B's lead over NC at the edge that loads NC.
+Sign-off names survivor 9 after lane 0's ``point[14]``, for the same reason as
+survivor 2 of the earlier draw, because every lane compares with the same
+``log_end_next``. The stuck input is that of lane 3's compare.
+
+The test at the log end also needed a fix in the bench's replica model. When
+a scripted ack claims a frontier, the model drops the held sequences below it,
+and it did so inside a ``foreach``, which Verilator 5.046 ends after the first
+delete. A replica that had taken live records while its acks were scripted
+then kept a sequence below its frontier and asked for a hole that it held,
+and the next settling point never came. The claim now collects those
+sequences first. No earlier run reached the case, and every run's cycle count
+is unchanged by the fix.
+
+The mutants check with these tests (default seed) draws the same mutants and
+catches all three. The bench figures are unchanged, and so is coverage, with
+100 % of lines (660 of 660) and 99.7 % of branches (314 of 315). The twelve
+runs take 2.5 s together (Verilator's wall time on a loaded machine, 1.7 s in
+the run before the tests), against the limit of 40 s.
+
+=========================== ========================== ==========================
+Figure                      Before the tests           With the tests
+=========================== ========================== ==========================
+All modules caught          26 of 30 (86.7 %)          29 of 30 (96.7 %)
+Control logic caught        19 of 20 (95 %),           19 of 20 (95 %),
+                            2 equivalent               2 equivalent
+Survivors                   2, 5, 9, 29 and 90         2 and 90
+``model`` run               46,641 cycles              52,097 cycles
+All twelve runs             155,176 cycles             160,632 cycles
 =========================== ========================== ==========================
 
 Earlier draws left other survivors, and each check written for them was seen
