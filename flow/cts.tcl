@@ -559,15 +559,19 @@ foreach item $hung {
 }
 set arrivals [item_arrivals]
 
-# early macros
+# early macros and branches
 # A macro still more than 8 ps ahead of its planned lead has no later tap in reach, so a small clock
-# buffer goes in series ahead of its own, at most two of them.
+# buffer goes in series ahead of its own, at most two of them. A hung branch can be as far ahead:
+# R12's west strip kept half its registers 92 ps early, because the only taps within reach of the
+# west edge were the root and the strip's own subtree, and the ingress ready register there missed
+# setup by 117.6 ps at global route. A branch takes up to six such buffers, about 18 ps each.
 set delay_buffers 0
 foreach item $hung {
   lassign $item kind inst input
-  if {$kind ne "macro"} continue
+  if {$kind ni {macro branch}} continue
   set name [$inst getName]
-  for {set pass 1} {$pass <= 2} {incr pass} {
+  set limit [expr {$kind eq "macro" ? 2 : 6}]
+  for {set pass 1} {$pass <= $limit} {incr pass} {
     set off [expr {[dict get $arrivals $name] - [item_target $kind $name $arrivals]}]
     if {$off >= -8.0} break
     lassign [$inst getLocation] x y
