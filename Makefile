@@ -15,7 +15,7 @@ PNR := build/pnr
 
 .PHONY: tech synth floorplan pdn ir-floorplan gpl place cts-tree clock-report cts-setup cts grt-setup grt route eco eco-report eco-reroute final views picture check-floorplan check-tech \
         check-routed scan-shift reset-xcheck rc-correlation wns-correlation check-cases check-cases-routed \
-        bench function early model lane-equiv ci signoff clean check-views-case
+        bench function early model lane-equiv ingress-equiv ci signoff clean check-views-case
 
 # technology set-up from the installed kit
 tech:
@@ -185,6 +185,11 @@ model:
 lane-equiv:
 	formal/ack_lane_equiv/run.sh
 	formal/ack_lane_equiv/run.sh --case tests/cases/ack_lane_kept_select.v
+
+# ingress against the ingress of 3ee426e, outside CI; the proof must fail on its bad case
+ingress-equiv:
+	formal/ingress_ready_equiv/run.sh
+	formal/ingress_ready_equiv/run.sh --case tests/cases/ingress_ready_idle_flipped.v
 
 # what CI runs
 ci:

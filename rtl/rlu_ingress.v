@@ -57,6 +57,13 @@ module rlu_ingress (
 
   wire expect_second_next = ~seed & (expect_second ^ accept);
 
+  // next ready, for a beat taken and for none
+  // The ready register sits at its pin on the west edge, and the occupancy compare far inside, where
+  // the log base arrives. Both outcomes are formed from registers and kept, so in_tvalid meets only
+  // the last multiplexer beside the pin.
+  (* keep *) wire ready_if_taken = (~seed & ~expect_second) | (enable & ((port_first | ~expect_second) ? room_after_one : room_now));
+  (* keep *) wire ready_if_idle = (~seed & expect_second) | (enable & (port_first ? room_after_one : room_now));
+
   wire [1:0] accept_bank = expect_second ? record_bank : in_tdata[1:0];
 
   always @(posedge clk) begin
@@ -65,7 +72,7 @@ module rlu_ingress (
       expect_second <= 1'b0;
       log_full <= 1'b0;
     end else begin
-      in_tready <= expect_second_next | (enable & room);
+      in_tready <= accept ? ready_if_taken : ready_if_idle;
       expect_second <= expect_second_next;
       log_full <= ~room;
     end
