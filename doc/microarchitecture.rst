@@ -75,6 +75,14 @@ beat when the unit is enabled and the occupancy with those records is below
 register, ``in_tready`` falls. ``STATUS.LOG_FULL`` is the same condition,
 registered in the same cycle.
 
+The ready register sits beside its pin on the west edge, while the occupancy
+compare sits far inside, where the base arrives from the quorum. So the next
+ready is formed twice from registers, once for a beat taken in this cycle and
+once for none, and ``in_tvalid`` only picks between the two beside the
+register. R12 had one multiplexer inside and missed setup there by 43.8 ps
+at global route. ``make ingress-equiv`` proves the change equal to the
+ingress before it.
+
 When ENABLE rises, ``next`` and the log end are loaded from ``START_SEQ`` and
 the beat count restarts at a first beat. A second beat still in flight from
 before (at most one, since no first beat is accepted while ENABLE is 0) is

@@ -240,10 +240,13 @@ mean clock arrival.
 
 The 48 registers of ``u_ingress.log_end`` are clocked 30 ps ahead of the mean
 from leaf buffers of their own, at most 12 registers to a buffer so that the
-leaves keep within the 60 ps clock slew limit. They launch the worst setup
-paths of the block, into every ack lane's ``frontier`` and the bitmap's flags,
-and their own inputs come from themselves and the record handshake, which have
-room. The 30 ps stays within the port register allowance above.
+leaves keep within the 60 ps clock slew limit. Up to run R11 they launched
+the worst setup paths of the block, into every ack lane's ``frontier`` and the
+bitmap's flags. The lanes now take what they need of L from registers loaded
+with its next value, so L's paths end at those registers and at L itself,
+and the early clock only adds margin there. Their own inputs come from
+themselves and the record handshake, which have room. The 30 ps stays within
+the port register allowance above.
 
 The macro clock pins are taken off the tree before it is built, and each is
 hung on a clock buffer of its own, fed from the free ``core_clk`` branch whose
