@@ -79,7 +79,7 @@ The ready register sits beside its pin on the west edge, while the occupancy
 compare sits far inside, where the base arrives from the quorum. So the next
 ready is formed twice from registers, once for a beat taken in this cycle and
 once for none, and ``in_tvalid`` only picks between the two beside the
-register. R12 had one multiplexer inside and missed setup there by 43.8 ps
+register. Run R13 had one multiplexer inside and missed setup there by 43.8 ps
 at global route. ``make ingress-equiv`` proves the change equal to the
 ingress before it.
 
