@@ -83,7 +83,7 @@ took R12's placement and built the tree again with one fix, described below.
 Stage, setup at SS (hold at FF)   R11 (RTL 72dbb68)  R12 (RTL 3ee426e)  R13 (tree 91e07db)
 ================================= ================== ================== ==================
 place, WNS and TNS                -45.7, -14,258 ps  +4.5, 0 ps         R12's placement
-tree and repair, WNS (hold)       -75.9 (+14.5)      -106.8 (+12.3)     -15.2 (+12.3)
+tree and repair, WNS (hold)       -75.9 (+14.5)      -106.8 (n/a) [1]   -15.2 (+12.3)
 global route, WNS (hold)          -52.2 (+10.2)      -117.6 (+7.2)      -43.8 (+3.0)
 global route, TNS                 -12,287 ps         -117.6 ps          -96.5 ps
 cells after global route          68,132             65,884             65,893
@@ -91,6 +91,9 @@ hold buffers (on shift hops)      1,939 (180)        2,077 (178)        2,092 (1
 utilization of the L, SLVT        52.0%, 24.3%       51.6%, 26.6%       51.6%, 26.5%
 overflow                          0                  0                  0
 ================================= ================== ================== ==================
+
+[1] Setup after the tree's setup repair. R13 overwrote R12's tree report
+before its hold figure was read.
 
 With L out of the lanes, placement met setup, and at global route one
 endpoint failed in R12: the ingress ready register, which R11's flow holds
