@@ -37,6 +37,11 @@ R10 72dbb68 place    -37.1     -4,662   not run   n/a not run  64,321 cells
 R11 bb05161 place    -45.7     -14,258  not run   n/a not run  64,510 cells
             cts      -75.9     -21,646  +14.5     n/a n/a      n/a
             grt      -52.2     -12,287  +10.2     n/a 0        68,132 cells, 52.0%
+R12 3ee426e place    +4.5      0        not run   n/a not run  62,164 cells
+            cts      -106.8    -118.5   n/a       n/a n/a      n/a
+            grt      -117.6    -117.6   +7.2      n/a 0        65,884 cells, 51.6%
+R13 91e07db cts      -15.2     -77.8    +12.3     n/a n/a      R12's placement
+            grt      -43.8     -96.5    +3.0      n/a 0        65,893 cells, 51.6%
 === ======= ======== ========= ======== ========= === ======== ===================
 
 
@@ -58,7 +63,9 @@ R09 is R08's flow again, routed, with the flavour-swap ECO and a whole
 sign-off run (``runs/r09_route.rst``). R10 is the RTL of commit 72dbb68 on
 the same flow, at 4 threads, judged at global route (``runs/r10_rtl.rst``).
 R11 is R10's RTL with the retransmit output register placed beside its pins and
-the log_end leaf split, at 8 threads (``runs/r11_pin_registers.rst``).
+the log_end leaf split, at 8 threads (``runs/r11_pin_registers.rst``). R12
+is the RTL that takes L out of the ack lanes, R13 the same with an early
+branch of the tree delayed, both at 4 threads (``runs/r12_rtl.rst``).
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
 (R07, at commit b2ad062). It is written by ``signoff run signoff/rlu.toml --record`` and is not
