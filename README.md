@@ -45,8 +45,17 @@ with the next frontier and the next log end a cycle early and keeps the
 results in registers, so no ack takes an extra cycle. A k-induction proof
 (`make lane-equiv`) shows every output of the new lane equal to the old
 lane's in every cycle, and the bench got three tests for the mutants that
-the new compares let through. The sign-off figures below (R09) are from the
-RTL before this change. R10 took the new RTL to global route only.
+the new compares let through.
+
+A third change followed for the paths that R11 still missed at global route
+(commits b255525 to e2b383d, `runs/r12_rtl.rst`). The lanes now take the cut
+at the log end and its offset from the base from registers that `rlu_ack`
+loads once with their next values, so `u_ingress.log_end` launches no path
+into a lane. The compares of B are built as kept trees with the accept at
+the last gate, and the ingress forms its next ready for both outcomes beside
+the ready register. The lane proof (`make lane-equiv`) and a Yosys proof of
+the ingress (`make ingress-equiv`) pass and fail on their bad cases, and the
+bench got three tests for the three new surviving mutants.
 
 The outline that puts the routed design of R05 at 52% is:
 
@@ -190,7 +199,7 @@ placed database and the floorplan check. Other targets:
 | `make grt-setup`, `make grt`, `make route` | global routing with setup repair at SS; hold repair at SS and FF; detailed routing on M2 to M7 |
 | `make eco` | timing ECO on the routed database by flavour swaps alone: setup at SS, then hold at FF, on the route's extracted wires, carried onto the routed database by odb with no routing |
 | `make eco-report`, `make eco-reroute` | extracted timing of the routed and the ECO database; the sizing and buffering ECO with incremental routing, outside the main line |
-| `make lane-equiv` | the ack lane's equivalence proof against the lane of c081d0c, and its case that must fail |
+| `make lane-equiv`, `make ingress-equiv` | the ack lane's equivalence proof against the lane of c081d0c, and the ingress's against that of 3ee426e, each with its case that must fail |
 | `make final` | fill, final database, DEF, netlists and the GDS |
 | `make views`, `make check-views-case` | every hand-off view under `build/views/`, read back; the readback on its bad cases |
 | `make picture` | `doc/layout.png` from the final DEF |
