@@ -42,6 +42,9 @@ R12 3ee426e place    +4.5      0        not run   n/a not run  62,164 cells
             grt      -117.6    -117.6   +7.2      n/a 0        65,884 cells, 51.6%
 R13 91e07db cts      -15.2     -77.8    +12.3     n/a n/a      R12's placement
             grt      -43.8     -96.5    +3.0      n/a 0        65,893 cells, 51.6%
+R14 e2b383d place    +16.0     0        not run   n/a not run  61,518 cells
+            cts      +13.3     0        +14.9     n/a n/a      n/a
+            grt      +12.9     0        +10.0     n/a 0        64,230 cells, 51.1%
 === ======= ======== ========= ======== ========= === ======== ===================
 
 
@@ -65,7 +68,8 @@ the same flow, at 4 threads, judged at global route (``runs/r10_rtl.rst``).
 R11 is R10's RTL with the retransmit output register placed beside its pins and
 the log_end leaf split, at 8 threads (``runs/r11_pin_registers.rst``). R12
 is the RTL that takes L out of the ack lanes, R13 the same with an early
-branch of the tree delayed, both at 4 threads (``runs/r12_rtl.rst``).
+branch of the tree delayed, both at 4 threads, and R14 adds the ingress ready
+formed beside its pin (``runs/r12_rtl.rst``).
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
 (R07, at commit b2ad062). It is written by ``signoff run signoff/rlu.toml --record`` and is not

@@ -128,9 +128,27 @@ function checks pass on it: bench 16 of 16, coverage 100% of lines and 99.7%
 of branches, mutants 29 of 30 and 19 of 20 (survivors 2 and 90, both listed
 in the verification plan).
 
+R14 ran the RTL of e2b383d with R13's flow from an empty build folder, at
+4 threads, beside R11's detailed route and sign-off:
+
+================================= ==================
+Stage, setup at SS (hold at FF)   R14 (RTL e2b383d)
+================================= ==================
+place, WNS and TNS                +16.0, 0 ps
+tree and repair, WNS (hold)       +13.3 (+14.9)
+global route, WNS (hold)          +12.9 (+10.0)
+global route, TNS                 0 ps
+cells after global route          64,230
+hold buffers (on shift hops)      1,252 (153)
+utilization of the L, SLVT        51.1%, 26.1%
+overflow                          0
+================================= ==================
+
+R14 is the first run to meet setup at SS and hold at FF at global route,
+with no failing endpoint in either.
+
 Not checked
 -----------
 
-- R12 and R13 were not routed. R14 runs this RTL through the flow to global
-  route, and its figures are in the runs table when it reaches it.
+- R12, R13 and R14 were not routed. R14 is the next to route.
 - The function checks ran on the RTL of R12 and of R14, not on the netlists.
