@@ -28,7 +28,6 @@ module rlu_ingress (
   output reg  [1:0]   next_header_busy,
 
   output reg  [47:0]  next_seq,
-  output reg  [47:0]  log_end,
   output wire [47:0]  log_end_next,
   output reg          log_full,
   output reg          event_framing,
@@ -58,6 +57,13 @@ module rlu_ingress (
 
   wire expect_second_next = ~seed & (expect_second ^ accept);
 
+  // next ready, for a beat taken and for none
+  // The ready register sits at its pin on the west edge, and the occupancy compare far inside, where
+  // the log base arrives. Both outcomes are formed from registers and kept, so in_tvalid meets only
+  // the last multiplexer beside the pin.
+  (* keep *) wire ready_if_taken = (~seed & ~expect_second) | (enable & ((port_first | ~expect_second) ? room_after_one : room_now));
+  (* keep *) wire ready_if_idle = (~seed & expect_second) | (enable & (port_first ? room_after_one : room_now));
+
   wire [1:0] accept_bank = expect_second ? record_bank : in_tdata[1:0];
 
   always @(posedge clk) begin
@@ -66,7 +72,7 @@ module rlu_ingress (
       expect_second <= 1'b0;
       log_full <= 1'b0;
     end else begin
-      in_tready <= expect_second_next | (enable & room);
+      in_tready <= accept ? ready_if_taken : ready_if_idle;
       expect_second <= expect_second_next;
       log_full <= ~room;
     end
@@ -146,8 +152,10 @@ module rlu_ingress (
       next_seq <= next_seq + 48'd1;
   end
 
-  // The ack lanes compare the log end with their port registers a cycle early, so its next value is
-  // an output too.
+  // log end L
+  // The ack lanes register everything they take from L a cycle early, so only its next value leaves.
+  reg [47:0] log_end;
+
   assign log_end_next = reset ? 48'd0 :
                         seed ? start_seq :
                         log_end_step ? log_end + 48'd1 : log_end;

@@ -1679,6 +1679,9 @@
       wait_commit(s + 48'd201, 100, "counterexample 5");
       all_ack(s + 48'd260);
 
+      // L in the last block before the wrap, with bits 6 to 47 all 1
+      kept_ack_at_log_end(s + 48'd256);
+
       // 6: two acks on one word in consecutive cycles, one lap on from S + 64
       x = s + 48'd576;
       set_quorum(4);
@@ -1807,6 +1810,9 @@
       set_quorum(2);
       enable_sweep(6'b001111, 3);
       enable_sweep(6'b111100, 2);
+
+      // the control's B at x + 24, whose highest bit apart from NC's is bit 3
+      enable_sweep(6'b110000, 5, 24);
       set_quorum(4);
       settle("model");
     endtask
@@ -1888,15 +1894,36 @@
       wait_cycles(20);
     endtask
 
+    // An ack sent right behind one that stores a bit waits at its port while
+    // the store is in flight. Its B lies in L's block, at x + 30 with L at
+    // x + 40, and its bitmap runs from B to the end of the block. Only the
+    // bits below L are kept, so every frontier stops at L.
+    task kept_ack_at_log_end(seq_t x);
+      string what;
+      what = $sformatf("ack behind a store, bits from B past L = %0d", x + 48'd40);
+      fill_to(x + 48'd40);
+      all_ack(x + 48'd4);
+      clear_errors(6'h3F);
+      wait_cycles(40);
+
+      send_all(x + 48'd4, block_bits(6, 6));
+      send_all(x + 48'd30, block_bits(30, 63));
+      scripts_drain();
+      wait_cycles(30);
+      expect_frontiers(x + 48'd40, what);
+      expect_register(REG_ERR_STATUS, 0, what);
+      all_ack(x + 48'd40);
+    endtask
+
     // An ack sent in the cycle after one that starts a merge waits while the
-    // merge moves the frontier within its word. Its B lies one or more blocks
-    // above f, at a position in its block below the merged frontier's, and it
-    // must still take every frontier to B.
-    task kept_ack_over_merge(seq_t x, int low, int blocks);
+    // merge moves the frontier within its word. Its B lies either in f's block
+    // above the merged frontier, or one or more blocks above f at a position
+    // below the merged frontier's, and it must still take every frontier to B.
+    task kept_ack_over_merge(seq_t x, int low, int blocks, int position);
       seq_t far;
       string what;
-      far = x + 48'(64 * blocks + low - 5);
-      what = $sformatf("ack %0d blocks above a merge from %0d in word %0d", blocks, low, x[8:6]);
+      far = x + 48'(64 * blocks + position);
+      what = $sformatf("ack at %0d, %0d blocks above a merge from %0d in word %0d", position, blocks, low, x[8:6]);
       fill_to(x + 48'(64 * blocks + 64));
       all_ack(x + 48'(low));
       wait_cycles(20);
@@ -1920,19 +1947,27 @@
       replicas_manual();
       x = {model.next_seq[47:6], 6'b0} + 48'd64;
       for (int k = 0; k < 4; k++) begin
-        kept_ack_over_merge(x, k % 2 == 0 ? 10 : 38, 1 + k / 2);
+        int low;
+        low = k % 2 == 0 ? 10 : 38;
+        kept_ack_over_merge(x, low, 1 + k / 2, low - 5);
         x = x + 48'(64 * (2 + k / 2));
       end
+
+      // B in the merge's own block, four above the merged frontier
+      kept_ack_over_merge(x, 10, 0, 16);
+      x = x + 48'd64;
+      kept_ack_over_merge(x, 38, 0, 44);
       wait_cycles(20);
     endtask
 
     // Replicas enabled by one write of REPLICA_EN while two others hold NC at
     // x + 20, each sending a selective ack in the same cycle, swept across the
-    // cycle in which the write acts. The control acks B = x + 23. The others
-    // ack B at or below NC in NC's block with the bits from B up to x + 25.
-    // The write acts at one edge, so the acks must be dropped by every joining
-    // replica or applied by every one of them, and the sweep must see both.
-    task enable_sweep(bit [5:0] joining, int control);
+    // cycle in which the write acts. The control acks B = x + control_at, above
+    // NC with no bits. The others ack B at or below NC in NC's block with the
+    // bits from B up to x + 25. The write acts at one edge, so the acks must be
+    // dropped by every joining replica or applied by every one of them, and the
+    // sweep must see both.
+    task enable_sweep(bit [5:0] joining, int control, int control_at = 23);
       seq_t x;
       seq_t value;
       seq_t reached;
@@ -1959,7 +1994,7 @@
             low = 20;
             for (int r = 0; r < REPLICAS; r++)
               if (r == control)
-                send_ack(r, x + 48'd23);
+                send_ack(r, x + 48'(control_at));
               else if (joining[r]) begin
                 send_ack(r, x + 48'(low), block_bits(low, 25));
                 low = low - 4;
@@ -1978,7 +2013,7 @@
             if (ack_transfer_cycle[r] != transfer)
               fail($sformatf("%s: ack of replica %0d taken at cycle %0d, the control's at %0d",
                              what, r, ack_transfer_cycle[r], transfer));
-            reached = (r == control) ? x + 48'd23 : x + 48'd26;
+            reached = (r == control) ? x + 48'(control_at) : x + 48'd26;
             read_seq(REG_FRONTIER + 12'(8 * r), value);
             if (value == x + 48'd20)
               dropped[r] = 1;
