@@ -157,17 +157,18 @@ only, on the RTL of e2b383d.
 - CI took 23.7 minutes (1,424 s) at the last landing, over the 20 minutes it
   should keep to. The power grid check (`check_power_grid`) took 190 s for
   both nets on a loaded machine, and it ran at the end of the grid stage and
-  again, on the same unchanged grid, before global placement. CI now runs it once. The static IR analysis at the
-  floorplan became a stage of its own that placement needs and CI does not,
-  global placement in CI takes up to 14 threads (the function job has ended
-  by then), and the early sign-off runs beside the floorplan check. A dry
-  run of `.ci/run` from a clean clone with an empty HOME passed, but it ran
-  at low priority beside a detailed route and another flow run, so its
-  28.7 minutes say nothing of the time; each step now prints its seconds.
-  Timing-driven global placement remains the longest step. The placer's own
-  repair and rebuffering take most of it, and three placement changes tried
-  on R09's netlist saved too little (the unscaled wire estimate, virtual
-  repairs, and one reweighting instead of two).
+  again, on the same unchanged grid, before global placement. CI now runs it
+  once. The static IR analysis at the floorplan became a stage of its own
+  that placement needs and CI does not, global placement in CI takes up to
+  14 threads (the function job has ended by then), and the early sign-off
+  runs beside the floorplan check. A dry run of `.ci/run` at commit e39c9a5
+  from a clean clone with an empty HOME, on this machine with nothing else
+  running, passed in 18.5 minutes (1,112 s): synthesis 163 s, floorplan and
+  grid 192 s, global placement 621 s. The time on the CI machine is known
+  only after a landing. Timing-driven global placement remains the longest
+  step, and three placement changes tried on R09's netlist saved too little
+  (the unscaled wire estimate, virtual repairs, and one reweighting instead
+  of two).
 - R11 ran from an empty build folder, but its flow stages and own checks ran
   in a copy of the sign-off commit and the pieces of `make signoff` side by
   side rather than as the one target, and its verdict counts a port skew
