@@ -13,7 +13,7 @@ STAGE := scripts/stage.sh
 RTL := rtl/*.v design.json
 PNR := build/pnr
 
-.PHONY: tech synth floorplan pdn ir-floorplan gpl place cts-tree clock-report cts-setup cts grt-setup grt route eco eco-report eco-reroute final views picture check-floorplan check-tech \
+.PHONY: tech synth floorplan pdn pdn-check ir-floorplan gpl place cts-tree clock-report cts-setup cts grt-setup grt route eco eco-report eco-reroute final views picture check-floorplan check-tech \
         check-routed scan-shift reset-xcheck rc-correlation wns-correlation check-cases check-cases-routed \
         bench function early model lane-equiv ingress-equiv ci signoff clean check-views-case
 
@@ -38,6 +38,10 @@ pdn: floorplan
 	$(STAGE) pdn $(PNR)/2_pdn.odb "$(PNR)/2_floorplan.odb flow/pdn.tcl build/tech/setup.tcl" \
 	  $(OPENROAD) flow/pdn.tcl
 
+pdn-check: pdn
+	$(STAGE) pdn-check $(PNR)/reports/pdn_check.txt "$(PNR)/2_pdn.odb flow/pdn.tcl build/tech/setup.tcl" \
+	  env RLU_PDN_STEP=check $(OPENROAD) flow/pdn.tcl
+
 ir-floorplan: pdn
 	$(STAGE) ir-floorplan $(PNR)/reports/ir_floorplan.txt "$(PNR)/2_pdn.odb flow/pdn.tcl build/tech/setup.tcl" \
 	  env RLU_PDN_STEP=ir $(OPENROAD) flow/pdn.tcl
@@ -47,7 +51,7 @@ gpl: pdn
 	$(STAGE) gpl $(PNR)/3_1_gpl.odb "$(PNR)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl constraints/*.sdc build/tech/setup.tcl" \
 	  env RLU_STOP_AFTER=gpl $(OPENROAD) flow/place.tcl
 
-place: pdn ir-floorplan
+place: pdn pdn-check ir-floorplan
 	$(STAGE) place $(PNR)/3_place.odb "$(PNR)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_chains.tcl constraints/*.sdc build/tech/setup.tcl" \
 	  $(OPENROAD) flow/place.tcl
 

@@ -4,12 +4,26 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set tech_setup build/tech/setup.tcl
 if {[info exists ::env(RLU_TECH_SETUP)]} { set tech_setup $::env(RLU_TECH_SETUP) }
 
-# The grid and the drop analysis are separate stages, so that CI, which stops at global placement,
-# builds the grid without analysing it.
+# The grid, its connectivity check and the drop analysis are separate stages: CI, which stops at
+# global placement, builds the grid and checks it beside global placement, and analyses no drop.
 set step grid
 if {[info exists ::env(RLU_PDN_STEP)]} { set step $::env(RLU_PDN_STEP) }
-if {$step ni {grid ir}} { utl::error FLW 23 "RLU_PDN_STEP is $step, not grid or ir" }
+if {$step ni {grid check ir}} { utl::error FLW 23 "RLU_PDN_STEP is $step, not grid, check or ir" }
 read_db [expr {$step eq "grid" ? "build/pnr/2_floorplan.odb" : "build/pnr/2_pdn.odb"}]
+
+# every shape of each supply joined to the rest; check_power_grid stops the stage on a break
+if {$step eq "check"} {
+  file mkdir build/pnr/reports
+  set report [open build/pnr/reports/pdn_check.txt w]
+  foreach net {VDD VSS} {
+    utl::teeStringBegin
+    check_power_grid -net $net
+    puts $report [string trim [utl::teeStringEnd]]
+  }
+  close $report
+  exit
+}
+
 source $platform/liberty_suppressions.tcl
 foreach vt {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} { read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*] }
@@ -103,7 +117,7 @@ if {$step eq "grid"} {
 
   pdngen
 
-  foreach net {VDD VSS} { check_power_grid -net $net }
+  # connectivity is checked by the stage pdn-check
   write_db build/pnr/2_pdn.odb
   exit
 }

@@ -60,7 +60,7 @@ foreach inst [$block getInsts] {
 }
 
 # every supply pin on its net
-# The grid itself was checked at the end of its own stage. check_power_grid takes one to two
+# The grid itself is checked by its own stage (pdn-check). check_power_grid takes one to two
 # minutes a net here, so it runs again only on the repaired placement below.
 global_connect
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Checks run on every landing: function and coverage, synthesis and placement through
-# global placement, early sign-off on the placed database, floorplan targets.
+# Checks run on every landing: function and coverage, synthesis, the power grid and its
+# connectivity, placement through global placement, early sign-off on the placed database, floorplan targets.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -44,11 +44,25 @@ step check-tech make check-tech
 step synth make synth THREADS="$threads"
 step floorplan make pdn THREADS="$threads"
 
-# The function job takes about 3 minutes and has ended by now, so placement takes the free cores.
-# CI keeps no placement figure, so its thread count may differ from that of a recorded run.
-gpl_threads=$(nproc)
+# The grid's connectivity check (about 3 minutes on one core) runs beside global placement, which
+# does not read its result. The function job takes about 3 minutes and has ended by now, so
+# placement takes the other cores. CI keeps no placement figure, so its thread count may differ from
+# that of a recorded run.
+( before=$failed
+  step pdn-check make pdn-check THREADS=1 > build/ci/pdn-check.out
+  echo $((failed - before)) > build/ci/pdn-check.failed ) &
+pdn_check_job=$!
+gpl_threads=$(( $(nproc) - 1 ))
 [ "$gpl_threads" -gt 14 ] && gpl_threads=14
+[ "$gpl_threads" -lt 1 ] && gpl_threads=1
 step gpl make gpl THREADS="$gpl_threads"
+wait "$pdn_check_job"
+cat build/ci/pdn-check.out
+if [ "$(cat build/ci/pdn-check.failed 2>/dev/null)" = 0 ]; then
+  passed=$((passed + 1))
+else
+  failed=$((failed + 1))
+fi
 
 # early sign-off and the floorplan check read the same database, side by side
 ( before=$failed
