@@ -154,21 +154,20 @@ only, on the RTL of e2b383d.
   specification's power estimates, so those figures are estimates. The kit
   has no layout for the SRAM macros, so they are empty cells in the GDS and
   sign-off checks them as black boxes.
-- CI took 23.7 minutes (1,424 s) at the last landing, over the 20 minutes it
-  should keep to. The power grid check (`check_power_grid`) took 190 s for
-  both nets on a loaded machine, and it ran at the end of the grid stage and
-  again, on the same unchanged grid, before global placement. CI now runs it
-  once. The static IR analysis at the floorplan became a stage of its own
-  that placement needs and CI does not, global placement in CI takes up to
-  14 threads (the function job has ended by then), and the early sign-off
-  runs beside the floorplan check. A dry run of `.ci/run` at commit e39c9a5
-  from a clean clone with an empty HOME, on this machine with nothing else
-  running, passed in 18.5 minutes (1,112 s): synthesis 163 s, floorplan and
-  grid 192 s, global placement 621 s. The time on the CI machine is known
-  only after a landing. Timing-driven global placement remains the longest
-  step, and three placement changes tried on R09's netlist saved too little
-  (the unscaled wire estimate, virtual repairs, and one reweighting instead
-  of two).
+- CI took 21.6 minutes (1,294 s) at the landing of commit 5fb4fff, over the
+  20 minutes it should keep to. The power grid's connectivity check
+  (`check_power_grid`, about 190 s on one core for both nets) ran in the grid
+  stage, ahead of global placement, which does not need its result. It is
+  now a stage of its own (`make pdn-check`) that placement needs, and CI runs
+  it on one core beside global placement, which takes the other cores up to
+  14. A dry run of `.ci/run` at commit 89a9c39 from a clean clone with an
+  empty HOME, held to 7 cores while detailed routing ran on the others,
+  passed in 15.7 minutes (942 s): synthesis 222 s, floorplan and grid 47 s,
+  global placement 537 s with the grid check beside it (199 s), early
+  sign-off 107 s. The time on the CI machine is known only after a landing.
+  Timing-driven global placement remains the longest step, and three
+  placement changes tried on R09's netlist saved too little (the unscaled
+  wire estimate, virtual repairs, and one reweighting instead of two).
 - R11 ran from an empty build folder, but its flow stages and own checks ran
   in a copy of the sign-off commit and the pieces of `make signoff` side by
   side rather than as the one target, and its verdict counts a port skew
@@ -191,13 +190,14 @@ The test command, which CI runs on every landing, is
     make ci
 
 It runs `signoff run signoff/rlu.toml --only lock,design,bench,coverage,mutants`
-beside the flow through global placement, then `signoff run --early` on the
-placed database and the floorplan check. Other targets:
+beside the flow through global placement, with the grid's connectivity check
+beside global placement, then `signoff run --early` on the placed database and
+the floorplan check. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make synth` | technology set-up from the kit, then ORFS synthesis at the WC corner |
-| `make pdn`, `make ir-floorplan` | floorplan, scan flops and power grid; static IR at the floorplan (outside CI's path) |
+| `make pdn`, `make pdn-check`, `make ir-floorplan` | floorplan, scan flops and power grid; the grid's connectivity check; static IR at the floorplan (outside CI's path) |
 | `make gpl` | the retransmit output and ingress ready registers set beside their pins, global placement and scan stitching |
 | `make place` | detailed placement, repair and the placed timing report |
 | `make cts-tree`, `make clock-report`, `make cts-setup`, `make cts` | clock trees, macro clock buffers and cfg_clk balance; the own clock report; chains stitched again and setup repair at SS; hold repair at SS and FF |
