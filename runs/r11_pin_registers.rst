@@ -152,9 +152,43 @@ readbacks pass. WNS correlation passes, with global route at -52.2 ps and
 sign-off at -50.5 ps, although the ECO's swaps lie between them. RC
 correlation fails as listed, with 39.9% of 8,022 nets within 10%.
 
+Port skew, traced after the run
+-------------------------------
+
+The own clock report (``scripts/clock_report.tcl``) was run again on R11's
+databases at SS. It reads sign-off's SPEF when ``RLU_CHECK_SPEF`` names its
+parasitics folder:
+
+==================================== ==================== ==========
+Database                             parasitics           port skew
+==================================== ==================== ==========
+global route (``5_1_grt.odb``)       placement estimate   34.7 ps
+detailed route (``5_2_route.odb``)   placement estimate   34.7 ps
+after the ECO (``5_4_eco.odb``)      placement estimate   104.7 ps
+final (``6_final.odb``)              sign-off's SPEF      57.2 ps
+==================================== ==================== ==========
+
+On the extraction the report gives sign-off's figures at all three corners
+(57.2, 44.1 and 36.9 ps, slew 45.2 ps). Routing left the tree as it was;
+the ECO changed it. Of the 814 flavour swaps, seven were clock buffers on
+the branch of the west strip, from ``clkbuf_leaf_7_core_clk_root_net``
+through ``core_clk_west`` to ``clkbuf_leaf_13_core_clk_west_net``, all made
+slower (SLVT to RVT) by the hold step. The hold misses it mended are
+launched by the ingress port registers on that branch and captured one
+inverter later by ``u_ingress.beat_data`` on a branch about 68 ps later at
+FF (-15.4 ps on ``beat_data[143]``, already on the routed database before
+the setup swaps). The hold step had taken every cell of the path, the
+launch clock's included.
+
+The ECO now keeps every cell that drives a clock net out of both swaps, and
+the hold step may slow the launching flop instead (commit f1187b5). On
+R11's database after the setup swaps, the new hold step leaves -8.3 ps in
+its own view (five swaps), against -3.6 ps with the clock swaps and -15.4
+ps before; the ECO's view read 6 ps below sign-off's hold at FF in this run.
+
 Not checked
 -----------
 
 - The sign-off run with the new pending row was not repeated.
-- Why the west strip's clock grew 20 ps later in routing than at global
-  route was not traced.
+- R11 was not taken through the changed ECO, so its sign-off figures stand
+  as they are above.
