@@ -194,7 +194,35 @@ The 10th and 90th percentiles are 0.78 and 1.41. Global-route WNS was
 -52.2 ps and sign-off's -50.5 ps, 1.7 ps apart, again across the ECO stage's
 swaps (814 of them). M2 reads 14% slow and M7 22% fast on this netlist, where
 R09 read 6% and 5%, so the per-layer medians move by several percent from
-one netlist to the next, and no refit was made on one run.
+one netlist to the next, and no refit was made on one run. R15 below
+confirms it.
+
+Run R15 (R14's routed database, RTL of e2b383d, flow of 91e07db through
+global route and the ECO of 54e1659) gave a fourth point:
+
+====== ====== ============ ==========
+Layer  Nets   Median ratio Within 10%
+====== ====== ============ ==========
+M2     834    1.143        26.6%
+M3     2,267  0.973        43.9%
+M4     2,201  1.047        44.6%
+M5     740    1.015        39.2%
+M6     1,299  0.996        30.9%
+M7     62     0.955        29.0%
+All    7,403  1.016        39.3%
+====== ====== ============ ==========
+
+The 10th and 90th percentiles are 0.795 and 1.436. Global-route WNS was
++12.9 ps and sign-off's +15.9 ps, 3.0 ps apart, across the ECO stage's 18
+swaps. Two nets show the spread at its widest. The clock wires extract
+faster than the placement estimate that the tree stage balances on (the
+clock layer M5 is fitted above the kit's figures): on R15 a macro clock
+branch 122 um long left log bank 2 clocked 94.3 ps early at SS against a
+plan of 60, where the own clock report read 59.1 ps on the global-route
+database with the placement estimate. And the one data
+net that fails the slew limit, ``net16848`` with 82 pins, read 237.2 ps at
+its worst load on global-route parasitics and 360.3 ps on sign-off's
+extraction. Neither was traced further.
 
 The placement estimate had its own error, which R07 showed. Its signal wires
 use the mean of the fitted M2 to M7 figures along Steiner trees, and the

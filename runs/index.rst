@@ -48,6 +48,11 @@ R13 91e07db cts      -15.2     -77.8    +12.3     n/a n/a      R12's placement
 R14 e2b383d place    +16.0     0        not run   n/a not run  61,518 cells
             cts      +13.3     0        +14.9     n/a n/a      n/a
             grt      +12.9     0        +10.0     n/a 0        64,230 cells, 51.1%
+            route    n/a       n/a      n/a       0   0        596,661 um of wire
+            eco      +0.1      0        -2.5 (FF) n/a n/a      9 flavour swaps
+            sign-off +4.2      0        -3.7 (FF) 0   n/a      not recorded
+R15 54e1659 eco      +9.3      0        -2.5 (FF) n/a n/a      R14's route, 18 swaps
+            sign-off +15.9     0        -3.7 (FF) 0   n/a      64,230 cells, 51.1%
 === ======= ======== ========= ======== ========= === ======== ===================
 
 
@@ -72,8 +77,10 @@ R11 is R10's RTL with the retransmit output register placed beside its pins and
 the log_end leaf split, at 8 threads (``runs/r11_pin_registers.rst``). R12
 is the RTL that takes L out of the ack lanes, R13 the same with an early
 branch of the tree delayed, both at 4 threads, and R14 adds the ingress ready
-formed beside its pin (``runs/r12_rtl.rst``).
+formed beside its pin (``runs/r12_rtl.rst``). R14 was routed at 8 threads,
+and R15 is R14's routed database through the changed ECO, signed off with
+``--record`` (``runs/r14_route.rst``).
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
-(R11, at commit 9e11911). It is written by ``signoff run signoff/rlu.toml --record`` and is not
+(R15, at commit 8c7bb02). It is written by ``signoff run signoff/rlu.toml --record`` and is not
 edited by hand.
