@@ -161,9 +161,14 @@ if {$step eq "setup"} {
 } elseif {$step eq "vt"} {
   # Flavours of one cell share their layout but for the threshold implant, so a swap keeps every wire
   # and the step needs no routing. Every other move is barred, and every violating endpoint is taken.
+  # Hold cells stay as they are: their faster flavours are barred, and R11's swap put a BUFx4 of
+  # another footprint in place of an HB4xp67.
+  set hold_cells [get_cells -quiet -hierarchical -filter {ref_name =~ HB*}]
+  set_dont_touch $hold_cells
   repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $eco_vt_iterations -verbose \
     -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering \
     -skip_buffer_removal -skip_last_gasp
+  unset_dont_touch $hold_cells
 } else {
   repair_hold $eco_hold_margin
 }
