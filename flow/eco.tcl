@@ -106,26 +106,46 @@ foreach inst [$block getInsts] {
   dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# The clock network stays as the tree stage built it: every cell that drives a clock net is kept out
+# of the flavour swaps. R11's hold step made seven buffers on the branch of the west strip slower
+# (SLVT to RVT), which clocked 32 ingress port registers up to 57 ps after the mean at SS, against a
+# port skew limit of 47.1 ps.
+set clock_cells {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { dict set clock_cells [[$iterm getInst] getName] 1 }
+  }
+}
+puts "ECO: [dict size $clock_cells] cells drive the clock nets and are not swapped"
+if {![dict size $clock_cells]} { utl::error FLW 141 "ECO: no cell drives a clock net" }
+
 # Hold misses at FF are mended by moving cells of the failing path to a slower flavour, which keeps
-# the wires. A cell is taken only where its own setup slack at SS leaves three times the hold miss.
+# the wires. A cell is taken only where the setup slack at SS on each of its pins leaves three times
+# the hold miss. The launching flop may be taken, the capturing one not: a slower flop has a longer
+# clock-to-output, and the capturing flop's hold time would not fall with it. Clock gates, latches and
+# the cells of the clock network are never taken.
 set vt_slower {SL L L R}
 proc vt_hold_repair {} {
-  global vt_slower
+  global vt_slower clock_cells
   for {set round 1} {$round <= 20} {incr round} {
     set ends [find_timing_paths -path_delay min -scenes FF -slack_max 0 -group_path_count 200 -endpoint_path_count 1]
     if {![llength $ends]} break
     set candidates {}
     foreach end $ends {
       set miss [expr {-[$end slack]}]
+      set end_inst [get_full_name [[$end pin] instance]]
       foreach pin [[$end path] pins] {
         set inst [$pin instance]
         if {$inst eq "NULL"} continue
+        if {[get_full_name $inst] eq $end_inst} continue
         set cell [$inst liberty_cell]
         if {$cell eq "NULL"} continue
         set name [get_full_name $inst]
         if {[dict exists $candidates $name]} continue
+        if {[dict exists $clock_cells [[sta::sta_to_db_inst $inst] getName]]} continue
         set master [get_name $cell]
-        if {[regexp {^(ICG|DFF|SDF|DHL|DLL|TAPCELL)} $master]} continue
+        if {[regexp {^(ICG|DHL|DLL|TAPCELL)} $master]} continue
         if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem flavour]} continue
         dict set candidates $name [list $inst $stem $flavour $miss]
       }
@@ -135,7 +155,7 @@ proc vt_hold_repair {} {
       lassign $entry inst stem flavour miss
       set setup_slack 1.0
       foreach pin [get_pins -of_objects $inst] {
-        if {[get_property $pin direction] ne "output"} continue
+        if {[get_property $pin direction] ni {input output}} continue
         set slack [get_property $pin slack_max]
         if {$slack ne "" && $slack < $setup_slack} { set setup_slack $slack }
       }
@@ -165,10 +185,12 @@ if {$step eq "setup"} {
   # another footprint in place of an HB4xp67.
   set hold_cells [get_cells -quiet -hierarchical -filter {ref_name =~ HB*}]
   set_dont_touch $hold_cells
+  dict for {name _} $clock_cells { [$block findInst $name] setDoNotTouch 1 }
   repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $eco_vt_iterations -verbose \
     -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering \
     -skip_buffer_removal -skip_last_gasp
   unset_dont_touch $hold_cells
+  dict for {name _} $clock_cells { [$block findInst $name] setDoNotTouch 0 }
 } else {
   repair_hold $eco_hold_margin
 }

@@ -1,5 +1,8 @@
 # Clock tree figures of a placed rlu database at SS, FF and TT, with the flow's limits; exits 1 on a miss
 #   env RLU_CHECK_DB=build/pnr/4_1_tree.odb openroad -exit scripts/clock_report.tcl
+# With RLU_CHECK_SPEF set to a folder that holds CORNER.spef for every corner, as sign-off's
+# parasitics folder does, a routed database is timed on that extraction in place of the placement
+# estimate.
 
 set database build/pnr/4_1_tree.odb
 if {[info exists ::env(RLU_CHECK_DB)]} { set database $::env(RLU_CHECK_DB) }
@@ -54,7 +57,17 @@ source build/tech/setup.tcl
 set ::clock_tree_built 1
 read_sdc constraints/rlu_func.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {[info exists ::env(RLU_CHECK_SPEF)] && $::env(RLU_CHECK_SPEF) ne ""} {
+  foreach corner $corners {
+    set spef $::env(RLU_CHECK_SPEF)/$corner.spef
+    if {![file exists $spef]} { utl::error FLW 140 "$spef is missing" }
+    read_spef -corner $corner $spef
+  }
+  puts "parasitics: extracted, from $::env(RLU_CHECK_SPEF)"
+} else {
+  estimate_parasitics -placement
+  puts "parasitics: placement estimate"
+}
 set block [ord::get_db_block]
 
 # latencies at register clock pins, midway between early and late as the port budgets count them
