@@ -34,6 +34,10 @@ if {$step eq "setup"} {
 # The ECO judges slack on extracted wires, which match sign-off, so hold keeps a small margin only.
 set eco_setup_iterations 200
 set eco_vt_iterations 1000
+# The swap step times the nets of swapped cells on global-route estimates, which read better than the
+# extraction that the swaps keep: R14's swaps ended at +0.1 ps in the step and at -4.7 ps on the
+# route's extraction, and R11's at -34.8 ps against -50.5 ps at sign-off. The step aims 15 ps high.
+set eco_vt_setup_margin 15
 set eco_hold_margin 3
 
 read_db $input
@@ -160,9 +164,14 @@ proc vt_hold_repair {} {
         if {$slack ne "" && $slack < $setup_slack} { set setup_slack $slack }
       }
       if {$setup_slack < 3 * $miss + 10e-12} continue
-      set slower [get_lib_cells -quiet */${stem}[dict get $vt_slower $flavour]]
+      # the slow corner's cell: with the fast library's, a swapped flop read -949 ps of setup at SS
+      # in shift paths of R14's session, which a session of SS alone did not show
+      set slower {}
+      foreach lib_cell [get_lib_cells -quiet */${stem}[dict get $vt_slower $flavour]] {
+        if {[string match *_SS_* [get_name [$lib_cell liberty_library]]]} { set slower $lib_cell }
+      }
       if {$slower eq ""} continue
-      replace_cell $inst [lindex $slower 0]
+      replace_cell $inst $slower
       incr swapped
     }
     puts "ECO vt-hold round $round: [llength $ends] hold misses, $swapped cells made slower"
@@ -186,7 +195,7 @@ if {$step eq "setup"} {
   set hold_cells [get_cells -quiet -hierarchical -filter {ref_name =~ HB*}]
   set_dont_touch $hold_cells
   dict for {name _} $clock_cells { [$block findInst $name] setDoNotTouch 1 }
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $eco_vt_iterations -verbose \
+  repair_timing -setup -setup_margin $eco_vt_setup_margin -repair_tns 100 -max_iterations $eco_vt_iterations -verbose \
     -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering \
     -skip_buffer_removal -skip_last_gasp
   unset_dont_touch $hold_cells
