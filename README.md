@@ -11,21 +11,22 @@ SRAM macros on an L-shaped outline.
 
 ![Routed rlu](doc/layout.png)
 
-The picture is painted from the final DEF of run R11 (`runs/r11_pin_registers.rst`),
+The picture is painted from the final DEF of run R15 (`runs/r14_route.rst`),
 on the frozen outline. The inset shows 4.5 x 3.7 um of cells and wires.
 
 **Status: not signed off. Release 1.0 is made from the best routed database,
-with the misses listed below.** Run R11 took the RTL of commit 72dbb68
+with the misses listed below.** Run R15 took the RTL of commit e2b383d
 through detailed routing, the ECO stage and the whole `signoff`
-configuration with the lock compared, at commit 9e11911. Setup misses at SS
-by 50.5 ps on 234 endpoints (R09: 72.1 ps on 429), and port skew at SS
-reaches 57.2 ps on 32 ingress port registers against 47.1. Hold, the port
-budgets, data and clock slew, IR, TT setup, DRC, LVS, the die area goal,
-gate-level simulation, coverage and mutants pass. The newer RTL of run R14
-(commit e2b383d) meets setup and hold at global route with no failing
-endpoint and has not been routed yet. Each miss is listed in
-`signoff/pending` with its figure, run and cause. Only `SIGNOFF PASS` from
-`signoff` is signed off.
+configuration with the lock compared, at commit 8c7bb02. The verdict is
+`SIGNOFF OPEN`: everything that failed stands in `signoff/pending`. Setup at
+SS is met at +15.9 ps (R11: -50.5 ps), and port skew at SS is 29.2 ps
+against 47.1. Two items stay open: hold at FF misses by 3.7 ps on 3
+endpoints at the ingress and ack input ports, and data slew reaches
+360.3 ps at SS against 320 on one net of 82 pins. Both need cells added
+with an incremental detailed route, which was not run. Output budgets,
+clock slew, IR, TT setup, DRC, LVS, the die area goal, gate-level
+simulation, coverage and mutants pass. Only `SIGNOFF PASS` from `signoff`
+is signed off.
 
 ## RTL freeze
 
@@ -84,62 +85,66 @@ does not edit, hold it as the goal `die_area_um2` of 48,700 to 49,000 um2.
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in `runs/`.
-R11's figures come from its sign-off run at commit 9e11911
-(`runs/signoff.csv`), on the RTL of 72dbb68. R14's are from global route
-only, on the RTL of e2b383d.
+R15's figures come from its sign-off run at commit 8c7bb02
+(`runs/signoff.csv`), on the RTL of e2b383d (`runs/r14_route.rst`).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C | 941.176 ps | WNS -50.5 ps, 234 endpoints, TNS -2.36 ns (R09: -72.1 ps); R14 at global route +12.9 ps, no failing endpoint | R11 sign-off (9e11911), R14 grt (e2b383d) |
-| core_clk setup at TT | 941.176 ps | +94.4 ps | R11 sign-off |
-| Output port budgets at SS | 0 ps slack | +7.2 ps at ack2_ready | R11 sign-off |
-| Hold at SS and FF | 0 ps slack | +2.4 ps at FF, +13.3 ps at SS | R11 sign-off |
-| Data slew | 320 ps | worst 303.4 ps at SS | R11 sign-off |
-| Clock slew | 60 ps | 45.2 ps at TT (R09: 65.6 ps) | R11 sign-off |
-| Port skew | 47.1 ps | 57.2 ps at SS on 32 of 1,895 port registers (`u_ingress.port_data`); 44.1 at TT, 36.9 at FF | R11 sign-off |
-| Live latency, port to port | at most 5 cycles | 4 | bench `latency`, R11 sign-off |
+| core_clk setup at SS, 0.63 V, 100 C | 941.176 ps | +15.9 ps (R11: -50.5 ps) | R15 sign-off (8c7bb02) |
+| core_clk setup at TT | 941.176 ps | +88.0 ps | R15 sign-off |
+| Output port budgets at SS | 0 ps slack | +22.8 ps at ack0_ready | R15 sign-off |
+| Hold at SS and FF | 0 ps slack | +1.5 ps at SS; -3.7 ps at FF on 3 of 14,767 endpoints (open) | R15 sign-off |
+| Data slew | 320 ps | 360.3 ps at SS on 37 loads of one net (open); 389.5 ps at FF | R15 sign-off |
+| Clock slew | 60 ps | 58.9 ps at TT | R15 sign-off |
+| Port skew | 47.1 ps | 29.2 ps at SS, 18.1 at TT, 16.9 at FF (R11: 57.2 ps at SS) | R15 sign-off |
+| Live latency, port to port | at most 5 cycles | 4 | bench `latency`, R15 sign-off |
 | Ack to its commit leaving | at most 12 cycles | 8 on the frontier lane, 12 through the bitmap pipeline | bench `latency` |
 | Records | one per two cycles | 2.0 cycles per record | bench `workload` |
 | Retransmit under full live load | a beat per two cycles | 1.0 cycle per beat | bench `workload` |
-| Cells | about 47,000 (ceiling 94,000) | 52,729 after synthesis, 68,132 routed (1,939 hold buffers); R14: 52,946 after synthesis, 64,230 at global route (1,252 hold buffers) | R11, R14 |
-| SLVT share | at most 35% of cells | 25.4% routed, after the ECO's swaps | R11, `check_floorplan.tcl` |
-| Utilization of the L | 52% routed | 52.0% | R11, `check_floorplan.tcl` |
-| Outline (goal `die_area_um2`) | 48,700 to 49,000 um2 | 48,890 um2 | R11 sign-off |
-| Static IR drop | at most 2% per rail | VDD 0.97%, VSS 1.43% at 88.2 mW | R11 sign-off |
-| Routing, DRC, LVS | clean | router 0 violations, routing check passed; drc and lvs passed | R11 sign-off |
-| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | R11 sign-off |
-| Mutants | 85% of 30, 70% of 20 | 96.7%, 95% (survivors listed in `doc/verification.rst`) | R11 sign-off; R14's RTL the same |
-| Gate-level simulation | every run, four starts, both netlists | passed | R11 sign-off |
-| Scan shift through every chain | every bit | 8 chains, 6,652 flops, no mismatch on the final netlist | R11, `scan_shift.py` |
-| No unknown control output after reset | four-state | passed on the RTL and the final netlist | R11, `reset_xcheck.py` |
-| RC after global route against extraction | 10% on 90% of nets over 20 um | 39.9% of 8,022 nets | R11, `rc_correlation.py` |
-| Post-global-route WNS against sign-off | within 25 ps | -52.2 against -50.5 ps, 1.7 ps apart, across the ECO's swaps | R11, `wns_correlation.py` |
-| Clock tree (own report) | port skew 47.1 ps, clock slew 60 ps, macro lead 60 +- 15 ps, cfg_clk within 15 ps | passes on R11's and R14's global-route databases (port skew at SS 34.7 and 24.4 ps) | R11, R14, `clock_report.tcl` |
+| Cells | about 47,000 (ceiling 94,000) | 52,946 after synthesis, 64,230 routed (1,252 hold buffers at global route) | R14, R15 |
+| SLVT share | at most 35% of cells | 26.1% routed, after the ECO's swaps | R15, `check_floorplan.tcl` |
+| Utilization of the L | 52% routed | 51.1% | R15, `check_floorplan.tcl` |
+| Outline (goal `die_area_um2`) | 48,700 to 49,000 um2 | 48,890 um2 | R15 sign-off |
+| Static IR drop | at most 2% per rail | VDD 0.97%, VSS 1.29% at 88.0 mW | R15 sign-off |
+| Routing, DRC, LVS | clean | router 0 violations, routing check passed; drc and lvs passed | R15 sign-off |
+| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | R15 sign-off |
+| Mutants | 85% of 30, 70% of 20 | 96.7%, 95% (survivors listed in `doc/verification.rst`) | R15 sign-off |
+| Gate-level simulation | every run, four starts, both netlists | passed | R15 sign-off |
+| Scan shift through every chain | every bit | 8 chains, 6,724 flops, no mismatch on the final netlist | R15, `scan_shift.py` |
+| No unknown control output after reset | four-state | passed on the RTL and the final netlist | R15, `reset_xcheck.py` |
+| RC after global route against extraction | 10% on 90% of nets over 20 um | 39.3% of 7,403 nets (open) | R15, `rc_correlation.py` |
+| Post-global-route WNS against sign-off | within 25 ps | +12.9 against +15.9 ps, 3.0 ps apart, across the ECO's 18 swaps | R15, `wns_correlation.py` |
+| Clock tree (own report) | port skew 47.1 ps, clock slew 60 ps, macro lead 60 +- 15 ps, cfg_clk within 15 ps | on sign-off's extraction of R15: port skew and slew pass; macro lead misses on 3 macros (log bank 2 at 94.3 ps), open | R15, `clock_report.tcl` |
 | Protocol models | clean, under 5 minutes each | both clean, 4 min 41 s together | `make model` |
 
 ## Open items
 
-- Setup at SS misses by 50.5 ps on R11 (R09: 72.1 ps). The worst paths run
-  from the ack pins into the lanes' port and compare registers, and from the
-  lanes' registers into `frontier` and the bitmap's flags. The RTL of R14
-  (commits b255525 to e2b383d, `runs/r12_rtl.rst`) takes the log end out of
-  the lanes, builds the compares as kept trees and forms the ingress ready
-  beside its pin, and R14 meets setup (+12.9 ps) and hold (+10.0 ps) at
-  global route with no failing endpoint. R14 has not been routed.
-- Port skew at SS reaches 57.2 ps on R11, on 32 of the ingress port registers
-  of the west strip, against 47.1. The own clock report read at most 34.7 ps
-  on the same tree at global route, so the strip's clock grew late in
-  routing, and the cause has not been traced. R14's tree reads 24.4 ps at
-  global route.
-- R11's first ECO run stopped on its own footprint check, because the
-  flavour swap had put a plain buffer in place of a hold cell. Hold cells
-  are now kept out of the swap (`runs/r11_pin_registers.rst`).
+- Hold at FF misses by 3.7 ps on R15, on 3 endpoints (8.5 ps in all): two
+  input ports into ingress and ack port registers, and one ingress port
+  register into the next stage through an inverter. The capturing registers
+  are clocked up to 23 ps after the register that the input budgets refer
+  to. Two of the paths have only RVT cells left to swap; the third has an
+  SLVT input buffer that the ECO's hold step did not take, for a reason not
+  traced.
+- Data slew at SS reaches 360.3 ps on 37 loads of `net16848` (82 pins, one
+  BUFx10 driver), against 320. On global-route parasitics it read 237.2 ps,
+  inside the flow's 20% slew margin, so repair left it whole; why the
+  estimate is so low for this net was not traced. Both misses need cells
+  added on the routed database, with an incremental detailed route.
+- The own clock report, read on sign-off's extraction, misses its own plan
+  for the macro clocks' lead on three macros at SS (log bank 2 at 94.3 ps,
+  header bank 1 at 39.1 ps, log bank 3 at 43.9 ps, against 60 +- 15). Clock
+  wires extract faster than the tree stage's estimate, by most on long
+  branches. Sign-off's timing of every macro path passes.
+- R11's port skew miss came from its ECO, whose hold step had slowed seven
+  clock buffers; the ECO now keeps every cell that drives a clock net out of
+  its swaps (`runs/r11_pin_registers.rst`, `runs/r14_route.rst`).
 - The ECO stage swaps threshold flavours only (`runs/eco_stage.rst`). Its
   sessions destroy the wires of the nets that they touch, so the swaps are
   carried onto the routed database by odb in a stage of their own. The
   sizing and buffering ECO with incremental routing (`make eco-reroute`) has
   not completed a run.
-- The fitted layer RC gives 39.9% of nets within 10% on R11 (38.5% on R09), against 90%.
+- The fitted layer RC gives 39.3% of nets within 10% on R15 (39.9% on R11), against 90%.
   Per-layer factors can't remove the global router's spread
   (`doc/correlation.rst`).
 - `repair_timing -setup` crashed without `-verbose` in three trials, and stops
@@ -168,20 +173,24 @@ only, on the RTL of e2b383d.
   Timing-driven global placement remains the longest step, and three
   placement changes tried on R09's netlist saved too little (the unscaled
   wire estimate, virtual repairs, and one reweighting instead of two).
-- R11 ran from an empty build folder, but its flow stages and own checks ran
-  in a copy of the sign-off commit and the pieces of `make signoff` side by
-  side rather than as the one target, and its verdict counts a port skew
-  miss that had no pending row yet (`runs/r11_pin_registers.rst`).
+- R15 ran from R14's build folder, routed with the flow of commit 91e07db
+  up to global route. Its flow stages and own checks ran in copies of the
+  flow commits and the pieces of `make signoff` ran one by one rather than
+  as the one target. The checkout's flow differs only in where the grid's
+  connectivity is checked and by a comment in the ECO script, none of which
+  writes to a database, but `make signoff` in the checkout would run every
+  stage from the grid again, and that rebuild was not run
+  (`runs/r14_route.rst`).
 
 ## Release 1.0
 
 Release 1.0 is tagged `release-1.0`. It is not signed off. It hands off R07,
 whose figures are those of `make signoff` at commit b2ad062, and the views
 that `make views` built and read back from it. `signoff run --release` was
-not run, since items were open. R11 is now the best routed database (setup
--50.5 ps against R07's -116.6 ps, with hold, output setup and slew closed,
-and port skew at SS open), and its views were built and all 9 readbacks
-pass, but no release has been cut from it.
+not run, since items were open. R15 is now the best routed database: its
+sign-off verdict is OPEN, with setup met at +15.9 ps (R07: -116.6 ps) and
+only hold at FF (-3.7 ps) and data slew (360.3 ps) open, its views were
+built and all 9 readbacks pass, but no release has been cut from it.
 
 ## Using it
 
