@@ -165,11 +165,13 @@ R15's figures come from its sign-off run at commit 8c7bb02
   stage, ahead of global placement, which does not need its result. It is
   now a stage of its own (`make pdn-check`) that placement needs, and CI runs
   it on one core beside global placement, which takes the other cores up to
-  14. A dry run of `.ci/run` at commit 89a9c39 from a clean clone with an
-  empty HOME, held to 7 cores while detailed routing ran on the others,
-  passed in 15.7 minutes (942 s): synthesis 222 s, floorplan and grid 47 s,
-  global placement 537 s with the grid check beside it (199 s), early
-  sign-off 107 s. The time on the CI machine is known only after a landing.
+  14. A dry run of `.ci/run` at commit 1804889 from a clean clone with an
+  empty HOME, on this machine with nothing else running, passed in 16.3
+  minutes (980 s): synthesis 164 s, floorplan and grid 42 s, global
+  placement 619 s with the grid check beside it (162 s), early sign-off
+  132 s. An earlier dry run at 89a9c39, held to 7 cores while detailed
+  routing ran on the others, took 942 s, with global placement at 537 s on
+  6 threads, so more threads do not speed global placement here. The time on the CI machine is known only after a landing.
   Timing-driven global placement remains the longest step, and three
   placement changes tried on R09's netlist saved too little (the unscaled
   wire estimate, virtual repairs, and one reweighting instead of two).
