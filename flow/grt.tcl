@@ -19,9 +19,9 @@ set_global_routing_layer_adjustment M2-M7 0.25
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file build/pnr/reports/congestion.rpt -verbose
 
-# electrical repair
+# electrical repair, with the slew margin that global-route parasitics need (see the set-up)
 estimate_parasitics -global_routing
-repair_design -slew_margin $::rlu_slew_margin -cap_margin $::rlu_cap_margin
+repair_design -slew_margin $::rlu_grt_slew_margin -cap_margin $::rlu_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/pnr/reports/congestion_repair_design.rpt

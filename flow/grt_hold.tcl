@@ -14,7 +14,24 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # hold; the routes come back with the database
 if {![grt::have_routes]} { utl::error FLW 70 "build/pnr/5_1_setup.odb holds no global route" }
 estimate_parasitics -global_routing
+# Paths from data inputs are repaired with more margin (the set-up's grt_input_hold_margin, with its
+# reason): their minimum input delay is lowered from 0 by that much while hold is repaired, against the
+# same mean arrival as in the port constraints, and set back to 0 after.
+set core_inputs {}
+set cfg_inputs {}
+foreach port [all_inputs] {
+  set name [get_name $port]
+  if {$name in {core_clk cfg_clk scan_en}} continue
+  if {$name eq "cfg_rst_n" || [string match axil_* $name]} { lappend cfg_inputs $port } else { lappend core_inputs $port }
+}
+puts "hold margin of [llength $core_inputs] core_clk and [llength $cfg_inputs] cfg_clk inputs: [expr {$::rlu_grt_hold_margin + $::rlu_grt_input_hold_margin}] ps"
+proc input_min_delay {delay} {
+  set_input_delay {*}[at_mean_arrival core_clk] -min $delay $::core_inputs
+  set_input_delay {*}[at_mean_arrival cfg_clk] -min $delay $::cfg_inputs
+}
+input_min_delay [expr {-$::rlu_grt_input_hold_margin}]
 repair_hold $::rlu_grt_hold_margin
+input_min_delay 0
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/pnr/reports/congestion_repair_hold.rpt
@@ -30,7 +47,7 @@ estimate_parasitics -global_routing
 set report build/pnr/reports/grt_timing.txt
 set channel [open $report w]
 puts $channel "rlu after global routing and repair: SS and FF Liberty, propagated clocks, global-route parasitics"
-puts $channel "setup repaired at SS before, hold margin $::rlu_grt_hold_margin ps\n"
+puts $channel "setup repaired at SS before, hold margin $::rlu_grt_hold_margin ps, [expr {$::rlu_grt_hold_margin + $::rlu_grt_input_hold_margin}] ps from data inputs\n"
 close $channel
 report_worst_slack -max -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report

@@ -16,7 +16,8 @@ import yaml
 MARGINS = {
     "place_setup_margin": "SETUP_SLACK_MARGIN", "cts_setup_margin": "SETUP_SLACK_MARGIN", "grt_setup_margin": "SETUP_SLACK_MARGIN",
     "place_hold_margin": "HOLD_SLACK_MARGIN", "cts_hold_margin": "HOLD_SLACK_MARGIN", "grt_hold_margin": "HOLD_SLACK_MARGIN",
-    "slew_margin": "SLEW_MARGIN", "cap_margin": "CAP_MARGIN",
+    "slew_margin": "SLEW_MARGIN", "cap_margin": "CAP_MARGIN", "grt_slew_margin": "SLEW_MARGIN",
+    "grt_input_hold_margin": "HOLD_SLACK_MARGIN",
 }
 CELL_LISTS = ["clock_buffers", "clock_root_buffer", "clock_inverters", "hold_buffers"]
 # The platform bars the kit's delay cells with its *xp* pattern, which is meant for the synthesized logic.

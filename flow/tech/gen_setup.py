@@ -46,6 +46,15 @@ MARGINS = {
     "grt_hold_margin": 10,
     "slew_margin": 20,
     "cap_margin": 20,
+    # Run R15: the one net over the slew limit at sign-off (82 pins of a select line, 360.3 ps at SS
+    # against 320) read 237.2 ps on global-route parasitics, 0.66 of sign-off's figure, below the repair
+    # goal of 256 ps that a 20% margin gives. At 35% the goal is 208 ps.
+    "grt_slew_margin": 35,
+    # Run R15: hold at FF missed on three paths from input ports (-3.7, -2.5 and -2.3 ps) that global
+    # route had left at or over its 10 ps margin. An input's hold check runs from the mean arrival at the
+    # port registers to its capture register, and that skew moved by up to 14 ps from global-route
+    # estimate to sign-off extraction. Paths from data inputs get this much more margin at global route.
+    "grt_input_hold_margin": 15,
 }
 
 
