@@ -159,20 +159,16 @@ R15's figures come from its sign-off run at commit 8c7bb02
   specification's power estimates, so those figures are estimates. The kit
   has no layout for the SRAM macros, so they are empty cells in the GDS and
   sign-off checks them as black boxes.
-- CI took 21.6 minutes (1,294 s) at the landing of commit 5fb4fff, over the
-  20 minutes it should keep to. The power grid's connectivity check
-  (`check_power_grid`, about 190 s on one core for both nets) ran in the grid
-  stage, ahead of global placement, which does not need its result. It is
-  now a stage of its own (`make pdn-check`) that placement needs, and CI runs
-  it on one core beside global placement, which takes the other cores up to
-  14. A dry run of `.ci/run` at commit 1804889 from a clean clone with an
-  empty HOME, on this machine with nothing else running, passed in 16.3
-  minutes (980 s): synthesis 164 s, floorplan and grid 42 s, global
+- CI passed in 17.9 minutes (1,073 s) at the landing of commit 2c6e977,
+  within the 20 minutes it should keep to (at 5fb4fff it had taken 21.6
+  minutes). The power grid's connectivity check (`check_power_grid`, about
+  190 s on one core) is a stage of its own (`make pdn-check`), which CI runs
+  on one core beside global placement, and global placement takes the other
+  cores up to 14. A dry run of `.ci/run` at commit 1804889 from a clean clone
+  with an empty HOME, on this machine with nothing else running, passed in
+  16.3 minutes (980 s): synthesis 164 s, floorplan and grid 42 s, global
   placement 619 s with the grid check beside it (162 s), early sign-off
-  132 s. An earlier dry run at 89a9c39, held to 7 cores while detailed
-  routing ran on the others, took 942 s, with global placement at 537 s on
-  6 threads, so more threads do not speed global placement here. The time on the CI machine is known only after a landing.
-  Timing-driven global placement remains the longest step, and three
+  132 s. Timing-driven global placement remains the longest step, and three
   placement changes tried on R09's netlist saved too little (the unscaled
   wire estimate, virtual repairs, and one reweighting instead of two).
 - R15 ran from R14's build folder, routed with the flow of commit 91e07db
