@@ -188,6 +188,37 @@ appears to count each chain of delay cells once. Legalisation moved 210 cells
 by at most 23.8 um, and 420 nets were left to route again. The session took
 4.5 minutes and 3.8 GB.
 
+Hold step with routing on R15 (commit db636c1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hold step (``RLU_ECO_STEP=hold``, margin 3 ps, 4 threads) was run on a
+copy of R15's ECO database (``5_4_eco.odb``) with the SPEF of R15's routed
+database, which the flavour swaps leave valid. Its own log:
+
+======================== ============== ==========================
+Both corners, func mode  Before (SPEF)  After repair, not routed
+======================== ============== ==========================
+Hold WNS at FF           -2.5 ps        +3.5 ps
+Hold TNS                 -2.5 ps        0 ps
+Setup WNS at SS          +8.1 ps        +8.1 ps
+======================== ============== ==========================
+
+The repair put in 2 hold buffers, and 4 nets were left to route again. The
+detailed route still took pin access for all 38,469 groups and began a
+first pass over the whole die::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 10% with 0 violations.
+        elapsed time = 00:02:12, memory = 10869.55 (MB).
+        Completing 20% with 0 violations.
+        elapsed time = 00:09:07, memory = 21795.34 (MB).
+
+The session was stopped after 26 minutes at 27.7 GB resident (``time -v``),
+since the main line's detailed route of R16 needed about 30 GB of the
+machine's 47 GB in the next minutes. With 4 nets to route, as with R05's
+280, the router's cost is that of routing the whole die again, so this step
+costs about as much as the route stage. It stays outside the main line.
+
 Not checked
 ~~~~~~~~~~~
 
