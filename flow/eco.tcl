@@ -178,6 +178,66 @@ proc vt_hold_repair {} {
   }
 }
 
+# Setup misses at SS through hold cells. The hold repair's delay cell, HB4xp67, gives about 30 ps at
+# FF and about 280 ps at SS with a 250 ps slew, and the vt step keeps hold cells as they are. On R16
+# the only setup misses left on the route's extraction ran from ack inputs through such a cell into
+# the lanes' port registers (-27.6 ps). Each hold cell on a failing setup path (func mode, SS) is
+# moved one flavour faster (R to L), which keeps its wires, and moved back at once if the worst hold
+# slack through it, over both corners, then falls under the ECO's hold margin.
+proc hold_cell_setup_repair {} {
+  global eco_hold_margin
+  set_case_analysis 0 [get_ports scan_en]
+  set swapped 0
+  set refused 0
+  set tried {}
+  for {set round 1} {$round <= 5} {incr round} {
+    set ends [find_timing_paths -path_delay max -scenes SS -slack_max 0 -group_path_count 500 -endpoint_path_count 1]
+    if {![llength $ends]} break
+    set candidates {}
+    foreach end $ends {
+      foreach pin [[$end path] pins] {
+        set inst [$pin instance]
+        if {$inst eq "NULL"} continue
+        set cell [$inst liberty_cell]
+        if {$cell eq "NULL"} continue
+        set name [get_full_name $inst]
+        if {[dict exists $tried $name]} continue
+        if {![regexp {^(HB[0-9]xp67_ASAP7_75t_)R$} [get_name $cell] -> stem]} continue
+        dict set candidates $name [list $inst $stem]
+      }
+    }
+    if {![dict size $candidates]} break
+    dict for {name entry} $candidates {
+      lassign $entry inst stem
+      dict set tried $name 1
+      set faster {}
+      set slower {}
+      foreach lib_cell [get_lib_cells -quiet */${stem}L] {
+        if {[string match *_SS_* [get_name [$lib_cell liberty_library]]]} { set faster $lib_cell }
+      }
+      foreach lib_cell [get_lib_cells -quiet */${stem}R] {
+        if {[string match *_SS_* [get_name [$lib_cell liberty_library]]]} { set slower $lib_cell }
+      }
+      if {$faster eq "" || $slower eq ""} { utl::error FLW 142 "ECO: no SS cell ${stem}L or ${stem}R" }
+      replace_cell $inst $faster
+      set hold 1.0
+      foreach pin [get_pins -of_objects $inst] {
+        if {[get_property $pin direction] ne "output"} continue
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack < $hold} { set hold $slack }
+      }
+      if {$hold < $eco_hold_margin * 1e-12} {
+        replace_cell $inst $slower
+        incr refused
+      } else {
+        incr swapped
+      }
+    }
+    puts "ECO hold-cell setup round $round: [llength $ends] setup misses, $swapped hold cells made faster, $refused kept for hold"
+  }
+  unset_case_analysis [get_ports scan_en]
+}
+
 # repair
 set repair_start [clock seconds]
 if {$step eq "setup"} {
@@ -185,6 +245,7 @@ if {$step eq "setup"} {
   # databases). The iteration cap keeps the nets to route again to a few hundred (280 on R05's).
   repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations $eco_setup_iterations -verbose
 } elseif {$step eq "vt-hold"} {
+  hold_cell_setup_repair
   vt_hold_repair
 } elseif {$step eq "vt"} {
   # Flavours of one cell share their layout but for the threshold implant, so a swap keeps every wire
