@@ -53,6 +53,12 @@ R14 e2b383d place    +16.0     0        not run   n/a not run  61,518 cells
             sign-off +4.2      0        -3.7 (FF) 0   n/a      not recorded
 R15 54e1659 eco      +9.3      0        -2.5 (FF) n/a n/a      R14's route, 18 swaps
             sign-off +15.9     0        -3.7 (FF) 0   n/a      64,230 cells, 51.1%
+R16 db636c1 place    +3.9      0        not run   n/a not run  61,437 cells
+            cts      -1.7      0        +9.5      n/a n/a      1,696 hold buffers
+            grt      +0.5      0        +10.0     n/a 0        2,208 hold buffers
+            route    n/a       n/a      n/a       0   0        RTL of e2b383d
+            eco      +1.2      0        +0.6 (FF) n/a n/a      41 flavour swaps
+            sign-off +0.8      0        +0.6 (FF) 0   n/a      65,193 cells, 51.4%
 === ======= ======== ========= ======== ========= === ======== ===================
 
 
@@ -81,6 +87,10 @@ formed beside its pin (``runs/r12_rtl.rst``). R14 was routed at 8 threads,
 and R15 is R14's routed database through the changed ECO, signed off with
 ``--record`` (``runs/r14_route.rst``).
 
+R16 is the same RTL built from an empty build folder by the flow of db636c1 and
+the ECO of dc7c773 at 8 threads, in the project's checkout, with global-route
+margins taken from R15's misses (``runs/r16_rebuild.rst``).
+
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
-(R15, at commit 8c7bb02). It is written by ``signoff run signoff/rlu.toml --record`` and is not
+(R16, at commit 69eb258). It is written by ``signoff run signoff/rlu.toml --record`` and is not
 edited by hand.

@@ -92,3 +92,98 @@ The tree, on the placement estimate (``scripts/clock_report.tcl`` on
 cfg_clk within 12.3 ps of core_clk's mean, every macro's lead within
 60 +- 15 ps at SS (log bank 2 at 45.1 ps, its branch driver 72.9 um from its
 buffer): CLOCK REPORT PASS.
+
+Detailed route
+--------------
+
+Detailed routing of R16's global route at 8 threads ended with 0 violations
+after 2 h 17 min (16 h 13 min of CPU), 29.8 GB at its peak, with 604,850 um
+of wire and 717,062 vias (R14: 1 h 42 min, 596,661 um). Its first pass left
+26,547 violations (R14: 20,689).
+
+ECO
+---
+
+On the route's own extraction (``build/pnr/eco/route.spef``), the setup
+misses at SS were all paths from ack inputs into the lanes' ``port_seq``
+registers, worst ``ack4_data[25]`` at -27.6 ps on 10 endpoints, each through
+one HB4xp67 that the global route's input hold margin had put in. The vt step
+(27 swaps) left them as they were, since it keeps hold cells. Commit dc7c773
+adds a pass to the vt-hold step: each hold cell on a failing setup path is
+moved one flavour faster (RVT to LVT, same layout) and moved back if the
+worst hold slack through it falls under 3 ps.
+
+======================== ================== ==========================
+ECO step, on the route's before              after
+extracted wires (func)
+======================== ================== ==========================
+vt (SS)                  -27.6, -159.2 ps   -27.6, -126.8 ps, 27 swaps
+hold cells (SS)          -27.6 ps           10 hold cells to LVT, 0 refused
+vt-hold (FF hold)        -6.5, -22.3 ps     +0.6 ps, 4 swaps
+after both               setup +1.2 ps, hold +0.6 ps
+======================== ================== ==========================
+
+The 41 flavour swaps were carried onto the routed database by odb, with every
+net's wires kept. The session with both corners loaded again read -952.0 ps
+of setup with ``scan_en`` free (``runs/r14_route.rst``); the func figures
+above are those with it held at 0.
+
+Sign-off
+--------
+
+``make signoff THREADS=8`` at commit dc7c773 built the final database, the
+views (9 of 9 readbacks pass) and ran the whole configuration with the lock
+compared and ``--record``: SIGNOFF FAIL, 25 passed. Slack and electrical
+failed only on their pending rows, under which nothing failed any more (hold
+at FF and data slew are met), and clocks failed on one clock pin:
+
+::
+
+    FAIL  clocks       14 of 16 items passed, 1784 s
+            fail slew/func/TT: 89.29 ps (at most 60), u_ingress.log_end[3]$_DFF_P_/CLK; 1 of 6724 pins over
+
+The pin hangs on ``clock_launch_log_end_3``, one of the four leaf buffers
+that the tree stage gives the 48 ``log_end`` registers to clock them 30 ps
+ahead of the mean. The registers are dealt out in groups of 12 by x alone,
+so a group can run tall in y; on the placement estimate the worst clock pin
+of the tree read 57.7 ps at TT. Grouping by both coordinates needs a new tree
+and route, which were not run; the pin stands in ``signoff/pending``.
+
+Commit 69eb258 takes out the two rows under which nothing failed and lists
+the clock pin, and the whole configuration ran again on the same database
+with ``--record``:
+
+::
+
+    OPEN  clocks       14 of 16 items passed, 1569 s
+    SIGNOFF OPEN rlu (not signed off): 27 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+======================== ============== ==================== =========
+Sign-off figure          Limit          R16 (69eb258)        R15
+======================== ============== ==================== =========
+Setup, func, SS          0 ps slack     +0.8 ps              +15.9 ps
+Setup, func, TT          0 ps slack     +96.1 ps             +88.0 ps
+Hold, FF                 0 ps slack     +0.6 ps              -3.7 ps
+Hold, SS                 0 ps slack     +14.8 ps             +1.5 ps
+Data slew                320 ps         passed               360.3 ps
+Clock slew, TT           60 ps          89.3 ps (1 pin)      58.9 ps
+Port skew                47.1 ps        35.2 ps              29.2 ps
+Static IR                2%             1.14%                1.29%
+Power                    -              88.1 mW              88.0 mW
+Cells placed             -              65,193               64,230
+Wire                     -              604,850 um           596,661 um
+======================== ============== ==================== =========
+
+Own checks on R16, from ``make signoff`` at dc7c773 on the same database:
+floorplan pass (51.4% of the L, SLVT 24.7% of 65,193 cells), scan shift pass
+(8 chains, 6,724 flops, 211 s), reset X check pass on the RTL and the final
+netlist, WNS correlation pass (+0.5 ps at global route against +0.8 ps at
+sign-off), RC correlation FAIL at 38.7% of 7,698 nets within 10%, as listed.
+The own clock report on sign-off's extraction (run by hand after the second
+sign-off run) fails 3 limits: the same clock pin, cfg_clk's mean 18.1 ps
+after core_clk's at SS against 15, and log bank 2's lead at 75.3 ps against
+60 +- 15 (R15: 94.3 ps). Both are in ``signoff/pending``.
+
+Not run: the grouping of the log_end leaves by both coordinates, and any
+second tree or route; the own clock report was not run on the routed
+database's estimate.

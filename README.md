@@ -11,22 +11,21 @@ SRAM macros on an L-shaped outline.
 
 ![Routed rlu](doc/layout.png)
 
-The picture is painted from the final DEF of run R15 (`runs/r14_route.rst`),
+The picture is painted from the final DEF of run R16 (`runs/r16_rebuild.rst`),
 on the frozen outline. The inset shows 4.5 x 3.7 um of cells and wires.
 
 **Status: not signed off. Release 1.0 is made from the best routed database,
-with the misses listed below.** Run R15 took the RTL of commit e2b383d
-through detailed routing, the ECO stage and the whole `signoff`
-configuration with the lock compared, at commit 8c7bb02. The verdict is
-`SIGNOFF OPEN`: everything that failed stands in `signoff/pending`. Setup at
-SS is met at +15.9 ps (R11: -50.5 ps), and port skew at SS is 29.2 ps
-against 47.1. Two items stay open: hold at FF misses by 3.7 ps on 3
-endpoints at the ingress and ack input ports, and data slew reaches
-360.3 ps at SS against 320 on one net of 82 pins. Both need cells added
-with an incremental detailed route, which was not run. Output budgets,
-clock slew, IR, TT setup, DRC, LVS, the die area goal, gate-level
-simulation, coverage and mutants pass. Only `SIGNOFF PASS` from `signoff`
-is signed off.
+with the misses listed below.** Run R16 built the RTL of commit e2b383d from
+an empty build folder in this checkout, by `make final` and `make signoff` at
+8 threads, and ran the whole `signoff` configuration with the lock compared
+and `--record` at commit 69eb258. The verdict is `SIGNOFF OPEN`, 27 checks
+passed: everything that failed stands in `signoff/pending`. Setup is met at
++0.8 ps at SS, hold at +0.6 ps at FF, and data slew, output budgets, port
+skew, IR, DRC, LVS, the die area goal, gate-level simulation, coverage and
+mutants pass. One item is open: the clock slew limit of 60 ps is missed on
+1 of 6,724 clock pins, at 89.3 ps at TT, on a leaf of its own that the tree
+gives the `log_end` registers. Only `SIGNOFF PASS` from `signoff` is signed
+off.
 
 ## RTL freeze
 
@@ -85,57 +84,60 @@ does not edit, hold it as the goal `die_area_um2` of 48,700 to 49,000 um2.
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in `runs/`.
-R15's figures come from its sign-off run at commit 8c7bb02
-(`runs/signoff.csv`), on the RTL of e2b383d (`runs/r14_route.rst`).
+R16's figures come from its sign-off run at commit 69eb258
+(`runs/signoff.csv`), on the RTL of e2b383d (`runs/r16_rebuild.rst`).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C | 941.176 ps | +15.9 ps (R11: -50.5 ps) | R15 sign-off (8c7bb02) |
-| core_clk setup at TT | 941.176 ps | +88.0 ps | R15 sign-off |
-| Output port budgets at SS | 0 ps slack | +22.8 ps at ack0_ready | R15 sign-off |
-| Hold at SS and FF | 0 ps slack | +1.5 ps at SS; -3.7 ps at FF on 3 of 14,767 endpoints (open) | R15 sign-off |
-| Data slew | 320 ps | 360.3 ps at SS on 37 loads of one net (open); 389.5 ps at FF | R15 sign-off |
-| Clock slew | 60 ps | 58.9 ps at TT | R15 sign-off |
-| Port skew | 47.1 ps | 29.2 ps at SS, 18.1 at TT, 16.9 at FF (R11: 57.2 ps at SS) | R15 sign-off |
-| Live latency, port to port | at most 5 cycles | 4 | bench `latency`, R15 sign-off |
+| core_clk setup at SS, 0.63 V, 100 C | 941.176 ps | +0.8 ps (R15: +15.9 ps) | R16 sign-off (69eb258) |
+| core_clk setup at TT | 941.176 ps | +96.1 ps | R16 sign-off |
+| Output port budgets at SS | 0 ps slack | met (setup at SS, all endpoints) | R16 sign-off |
+| Hold at SS and FF | 0 ps slack | +14.8 ps at SS, +0.6 ps at FF (R15: -3.7 ps at FF) | R16 sign-off |
+| Data slew | 320 ps | passed at every corner (R15: 360.3 ps at SS) | R16 sign-off |
+| Clock slew | 60 ps | 89.3 ps at TT on 1 of 6,724 clock pins (open) | R16 sign-off |
+| Port skew | 47.1 ps | 35.2 ps at SS | R16 sign-off |
+| Live latency, port to port | at most 5 cycles | 4 | bench `latency`, R16 sign-off |
 | Ack to its commit leaving | at most 12 cycles | 8 on the frontier lane, 12 through the bitmap pipeline | bench `latency` |
 | Records | one per two cycles | 2.0 cycles per record | bench `workload` |
 | Retransmit under full live load | a beat per two cycles | 1.0 cycle per beat | bench `workload` |
-| Cells | about 47,000 (ceiling 94,000) | 52,946 after synthesis, 64,230 routed (1,252 hold buffers at global route) | R14, R15 |
-| SLVT share | at most 35% of cells | 26.1% routed, after the ECO's swaps | R15, `check_floorplan.tcl` |
-| Utilization of the L | 52% routed | 51.1% | R15, `check_floorplan.tcl` |
-| Outline (goal `die_area_um2`) | 48,700 to 49,000 um2 | 48,890 um2 | R15 sign-off |
-| Static IR drop | at most 2% per rail | VDD 0.97%, VSS 1.29% at 88.0 mW | R15 sign-off |
-| Routing, DRC, LVS | clean | router 0 violations, routing check passed; drc and lvs passed | R15 sign-off |
-| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | R15 sign-off |
-| Mutants | 85% of 30, 70% of 20 | 96.7%, 95% (survivors listed in `doc/verification.rst`) | R15 sign-off |
-| Gate-level simulation | every run, four starts, both netlists | passed | R15 sign-off |
-| Scan shift through every chain | every bit | 8 chains, 6,724 flops, no mismatch on the final netlist | R15, `scan_shift.py` |
-| No unknown control output after reset | four-state | passed on the RTL and the final netlist | R15, `reset_xcheck.py` |
-| RC after global route against extraction | 10% on 90% of nets over 20 um | 39.3% of 7,403 nets (open) | R15, `rc_correlation.py` |
-| Post-global-route WNS against sign-off | within 25 ps | +12.9 against +15.9 ps, 3.0 ps apart, across the ECO's 18 swaps | R15, `wns_correlation.py` |
-| Clock tree (own report) | port skew 47.1 ps, clock slew 60 ps, macro lead 60 +- 15 ps, cfg_clk within 15 ps | on sign-off's extraction of R15: port skew and slew pass; macro lead misses on 3 macros (log bank 2 at 94.3 ps), open | R15, `clock_report.tcl` |
+| Cells | about 47,000 (ceiling 94,000) | 52,946 after synthesis, 65,193 placed and routed (2,208 hold buffers at global route) | R16 |
+| SLVT share | at most 35% of cells | 24.7% routed, after the ECO's swaps | R16, `check_floorplan.tcl` |
+| Utilization of the L | 52% routed | 51.4% | R16, `check_floorplan.tcl` |
+| Outline (goal `die_area_um2`) | 48,700 to 49,000 um2 | 48,890 um2 | R16 sign-off |
+| Static IR drop | at most 2% per rail | 1.14% at 88.1 mW (worst rail) | R16 sign-off |
+| Routing, DRC, LVS | clean | router 0 violations, routing check passed; drc and lvs passed | R16 sign-off |
+| Coverage | 90% of lines and branches | passed | R16 sign-off |
+| Mutants | 85% of 30, 70% of 20 | 96.7%, 95% (survivors listed in `doc/verification.rst`) | R16 sign-off |
+| Gate-level simulation | every run, four starts, both netlists | passed | R16 sign-off |
+| Scan shift through every chain | every bit | 8 chains, 6,724 flops, no mismatch on the final netlist | R16, `scan_shift.py` |
+| No unknown control output after reset | four-state | passed on the RTL and the final netlist | R16, `reset_xcheck.py` |
+| RC after global route against extraction | 10% on 90% of nets over 20 um | 38.7% of 7,698 nets (open) | R16, `rc_correlation.py` |
+| Post-global-route WNS against sign-off | within 25 ps | +0.5 against +0.8 ps, 0.3 ps apart, across the ECO's 41 swaps | R16, `wns_correlation.py` |
+| Clock tree (own report) | port skew 47.1 ps, clock slew 60 ps, macro lead 60 +- 15 ps, cfg_clk within 15 ps | on sign-off's extraction of R16: port skew passes; the log_end clock pin (89.3 ps), cfg_clk at +18.1 ps at SS and log bank 2's lead at 75.3 ps miss, open | R16, `clock_report.tcl` |
 | Protocol models | clean, under 5 minutes each | both clean, 4 min 41 s together | `make model` |
 
 ## Open items
 
-- Hold at FF misses by 3.7 ps on R15, on 3 endpoints (8.5 ps in all): two
-  input ports into ingress and ack port registers, and one ingress port
-  register into the next stage through an inverter. The capturing registers
-  are clocked up to 23 ps after the register that the input budgets refer
-  to. Two of the paths have only RVT cells left to swap; the third has an
-  SLVT input buffer that the ECO's hold step did not take, for a reason not
-  traced.
-- Data slew at SS reaches 360.3 ps on 37 loads of `net16848` (82 pins, one
-  BUFx10 driver), against 320. On global-route parasitics it read 237.2 ps,
-  inside the flow's 20% slew margin, so repair left it whole; why the
-  estimate is so low for this net was not traced. Both misses need cells
-  added on the routed database, with an incremental detailed route.
-- The own clock report, read on sign-off's extraction, misses its own plan
-  for the macro clocks' lead on three macros at SS (log bank 2 at 94.3 ps,
-  header bank 1 at 39.1 ps, log bank 3 at 43.9 ps, against 60 +- 15). Clock
-  wires extract faster than the tree stage's estimate, by most on long
-  branches. Sign-off's timing of every macro path passes.
+- Clock slew at TT reaches 89.3 ps on 1 of 6,724 clock pins in R16, against
+  60: `u_ingress.log_end[3]`, on one of the four leaf buffers that the tree
+  stage gives the 48 `log_end` registers to clock them 30 ps early. The
+  registers are dealt into groups of 12 by x alone, so a group can run tall;
+  the placement estimate read the tree's worst clock pin at 57.7 ps. Grouping
+  by both coordinates needs a new tree and route, which were not run.
+- R15's hold miss at FF (-3.7 ps on 3 endpoints) and data slew miss (360.3 ps
+  on one net of 82 pins) are met in R16, by margins at global route (35%
+  slew margin, 15 ps more hold margin on paths from data inputs) and an ECO
+  pass that moves hold cells on failing setup paths one flavour faster
+  (`runs/r16_rebuild.rst`). The input hold margin costs setup on the ack
+  inputs: R16's setup at SS is +0.8 ps, against +15.9 in R15.
+- An ECO with cells and an incremental detailed route was tried on R15 with
+  2 hold buffers and 4 nets: the router still took pin access for the whole
+  die and a first pass over it, at 27.7 GB when it was stopped
+  (`runs/eco_stage.rst`). It stays outside the main line.
+- The own clock report, read on sign-off's extraction of R16, also misses its
+  own plan for cfg_clk's balance (18.1 ps after core_clk's mean at SS,
+  against 15) and log bank 2's clock lead (75.3 ps against 60 +- 15). The tree
+  stage balances on the placement estimate. Sign-off's timing passes.
 - R11's port skew miss came from its ECO, whose hold step had slowed seven
   clock buffers; the ECO now keeps every cell that drives a clock net out of
   its swaps (`runs/r11_pin_registers.rst`, `runs/r14_route.rst`).
@@ -144,7 +146,7 @@ R15's figures come from its sign-off run at commit 8c7bb02
   carried onto the routed database by odb in a stage of their own. The
   sizing and buffering ECO with incremental routing (`make eco-reroute`) has
   not completed a run.
-- The fitted layer RC gives 39.3% of nets within 10% on R15 (39.9% on R11), against 90%.
+- The fitted layer RC gives 38.7% of nets within 10% on R16 (39.3% on R15), against 90%.
   Per-layer factors can't remove the global router's spread
   (`doc/correlation.rst`).
 - `repair_timing -setup` crashed without `-verbose` in three trials, and stops
@@ -171,24 +173,21 @@ R15's figures come from its sign-off run at commit 8c7bb02
   132 s. Timing-driven global placement remains the longest step, and three
   placement changes tried on R09's netlist saved too little (the unscaled
   wire estimate, virtual repairs, and one reweighting instead of two).
-- R15 ran from R14's build folder, routed with the flow of commit 91e07db
-  up to global route. Its flow stages and own checks ran in copies of the
-  flow commits and the pieces of `make signoff` ran one by one rather than
-  as the one target. The checkout's flow differs only in where the grid's
-  connectivity is checked and by a comment in the ECO script, none of which
-  writes to a database, but `make signoff` in the checkout would run every
-  stage from the grid again, and that rebuild was not run
-  (`runs/r14_route.rst`).
+- R16's own checks ran in `make signoff` at commit dc7c773, whose sign-off
+  run failed only on the two pending rows for hold and data slew, under which
+  nothing failed any more, and on the clock pin. After the rows were changed
+  (69eb258), the whole configuration ran again by hand on the same database
+  with `--record`; `make signoff` was not run again.
 
 ## Release 1.0
 
-Release 1.0 is tagged `release-1.0`. It is not signed off. It hands off R07,
-whose figures are those of `make signoff` at commit b2ad062, and the views
-that `make views` built and read back from it. `signoff run --release` was
-not run, since items were open. R15 is now the best routed database: its
-sign-off verdict is OPEN, with setup met at +15.9 ps (R07: -116.6 ps) and
-only hold at FF (-3.7 ps) and data slew (360.3 ps) open, its views were
-built and all 9 readbacks pass, but no release has been cut from it.
+Release 1.0 hands off R16: the final database, GDS and views that
+`make final` and `make signoff` built from an empty build folder at commit
+dc7c773, with the figures of the sign-off run at commit 69eb258 given above.
+It is not signed off: the verdict is `SIGNOFF OPEN`, with the clock slew on
+one pin open, so `signoff run --release` was not run. It replaces the
+release 1.0 text of commit ea2de7d, which handed off R07; no tag of that
+name exists in this repository.
 
 ## Using it
 
