@@ -199,8 +199,11 @@ puts "cts: [llength $taps] taps"
 # Each hung input takes the tap whose arrival, plus its own delay down to the registers or the macro
 # pin, lands nearest the target. Wire to the tap is counted at 0.2 ps/um. Gates and the west tap
 # search within 30 um, since a longer wire took a gate's clock slew to 72 ps at TT. Macros start
-# within 30 um, so that they hang beside their pin, and widen by that step up to 120 um until a tap
-# lands within 10 ps. The west tap never hangs on its own subtree.
+# within 30 um, so that they hang beside their pin, and widen by that step up to 60 um until a tap
+# lands within 10 ps. Up to R16 they widened to 120 um: log bank 2 hung 72.9 um from its tap, which
+# the placement estimate read 30 ps slower than sign-off's extraction (lead 45.1 ps against 75.3 ps
+# at SS), while the macros hung within 37 um agreed within 9 ps. A macro that lands early gets delay
+# buffers and one that lands late an early tap, below. The west tap never hangs on its own subtree.
 proc choose_tap {iterm target delay limit steps skip} {
   lassign [$iterm getAvgXY] found pin_x pin_y
   set candidates {}
@@ -377,8 +380,13 @@ puts "cts: [dict size $far_leaves] leaf nets clock port registers more than 25 p
 # clock them 30 ps ahead of the mean, which the port skew limit of 47.1 ps still allows.
 set launch_lead 30.0
 # In R09 one buffer drove every log_end register, and its leaf broke the clock slew limit at TT
-# (65.6 ps on 17 pins, against 60). R10 placed the 48 registers over about 80 by 40 um. So they are
-# sorted by x and dealt out in groups of at most 12, each with a buffer of its own at its centre.
+# (65.6 ps on 17 pins, against 60). R10 to R16 sorted the registers by x and dealt them out in groups
+# of 12, which let a group run tall: in R16 group 3 reached u_ingress.log_end[3], placed 40 um east
+# and 12 um north of the rest, and that one clock pin read 89.3 ps at TT on sign-off's extraction.
+# So the groups are now made by distance in both coordinates. The westmost register left seeds a
+# group, which takes the registers left nearest to it, at most 12 and none more than 15 um away
+# (Manhattan). A register with none in reach gets a buffer of its own.
+set launch_radius 15.0
 set launch_sinks {}
 foreach inst [$block getInsts] {
   if {![string match {u_ingress.log_end?\[*} [$inst getName]]} continue
@@ -388,31 +396,53 @@ foreach inst [$block getInsts] {
   lappend launch_sinks [list $x $y $iterm]
 }
 set launch_sinks [lsort -integer -index 0 $launch_sinks]
-set launch_count [llength $launch_sinks]
-set launch_groups [expr {($launch_count + 11) / 12}]
 set launch_tap [[lindex $launch_sinks 0 2] getNet]
 set launch_buffers {}
-for {set group 0} {$group < $launch_groups} {incr group} {
-  set first [expr {$group * $launch_count / $launch_groups}]
-  set last [expr {($group + 1) * $launch_count / $launch_groups - 1}]
+set left $launch_sinks
+set group 0
+while {[llength $left] > 0} {
+  lassign [lindex $left 0] seed_x seed_y
+  set near {}
+  foreach sink $left {
+    lassign $sink x y
+    lappend near [list [expr {(abs($x - $seed_x) + abs($y - $seed_y)) / double($dbu)}] $sink]
+  }
+  set members {}
+  set rest {}
+  foreach pair [lsort -real -index 0 $near] {
+    lassign $pair distance sink
+    if {$distance <= $launch_radius && [llength $members] < 12} {
+      lappend members $sink
+    } else {
+      lappend rest $sink
+    }
+  }
+  set left [lsort -integer -index 0 $rest]
   set sum_x 0
   set sum_y 0
   set iterms {}
-  foreach sink [lrange $launch_sinks $first $last] {
+  set span 0.0
+  foreach sink $members {
     lassign $sink x y iterm
     incr sum_x $x
     incr sum_y $y
     lappend iterms $iterm
   }
   set size [llength $iterms]
-  set buffer [place_buffer clock_launch_log_end_$group [lindex $clock_buffers end] \
-    [expr {$sum_x / $size}] [expr {$sum_y / $size}]]
+  set center_x [expr {$sum_x / $size}]
+  set center_y [expr {$sum_y / $size}]
+  foreach sink $members {
+    lassign $sink x y
+    set span [expr {max($span, (abs($x - $center_x) + abs($y - $center_y)) / double($dbu))}]
+  }
+  set buffer [place_buffer clock_launch_log_end_$group [lindex $clock_buffers end] $center_x $center_y]
   set net [[$buffer findITerm Y] getNet]
   move_loads $iterms $net
   [$buffer findITerm A] connect $launch_tap
   dict set branch_nets [$net getName] [$buffer getName]
   lappend launch_buffers $buffer
-  puts "cts: $size log_end registers on [$buffer getName]"
+  puts [format "cts: %d log_end registers on %s, farthest %.1f um from it" $size [$buffer getName] $span]
+  incr group
 }
 estimate_parasitics -placement
 
@@ -458,7 +488,7 @@ for {set round 1} {$round <= 4} {incr round} {
     set target [item_target $kind [$inst getName] $arrivals]
     set skip [expr {$inst eq $west_tap ? $west_nets : {}}]
     if {$kind eq "branch"} { set skip $branch_skip }
-    set steps [expr {$kind in {macro launch} ? 4 : $kind eq "branch" ? 2 : 1}]
+    set steps [expr {$kind in {macro launch branch} ? 2 : 1}]
     lassign [choose_tap $input $target [dict get $delays [$inst getName]] $reach $steps $skip] net arrival distance
     if {[$input getNet] ne "NULL"} { $input disconnect }
     $input connect $net
@@ -597,8 +627,11 @@ progress "$early_taps early taps"
 # buffer measures the delay of one. The chain is then built one short of the estimate, since it is
 # not linear in its length, and grown a buffer at a time until the means at SS lie within half a
 # buffer's delay of the target. The chain speeds up more from SS to FF than core_clk's tree, whose
-# delay has more wire in it, so balanced at SS cfg_clk came 18 ps early at FF (run R06). The target
-# therefore lies 8 ps late at SS, which puts the three corners within the balance limit.
+# delay has more wire in it, so balanced at SS cfg_clk came 18 ps early at FF (run R06). R16 aimed
+# 8 ps late at SS, and sign-off's extraction then put cfg_clk's mean 18.1 ps after core_clk's at SS,
+# +6.5 at TT and -2.6 at FF, about 6 ps later at each corner than the placement estimate of the same
+# tree (+12.3, +0.2, -9.0). The target is therefore core_clk's mean at SS, which moves the extracted
+# figures by about 8 ps to near +10 at SS and -10 at FF, inside the limit of 15 at both ends.
 proc balance_buffer {index} {
   set port_net [[[ord::get_db_block] findBTerm cfg_clk] getNet]
   set root [[lindex [$port_net getITerms] 0] getInst]
@@ -609,7 +642,7 @@ proc balance_buffer {index} {
 }
 set core_mean [mean_clock_arrival core_clk SS]
 set cfg_mean [mean_clock_arrival cfg_clk SS]
-set cfg_late 8.0
+set cfg_late 0.0
 set cfg_target [expr {$core_mean + $cfg_late}]
 set balance_buffers 0
 if {$cfg_target - $cfg_mean > 7.5} {
