@@ -199,11 +199,13 @@ puts "cts: [llength $taps] taps"
 # Each hung input takes the tap whose arrival, plus its own delay down to the registers or the macro
 # pin, lands nearest the target. Wire to the tap is counted at 0.2 ps/um. Gates and the west tap
 # search within 30 um, since a longer wire took a gate's clock slew to 72 ps at TT. Macros start
-# within 30 um, so that they hang beside their pin, and widen by that step up to 60 um until a tap
-# lands within 10 ps. Up to R16 they widened to 120 um: log bank 2 hung 72.9 um from its tap, which
-# the placement estimate read 30 ps slower than sign-off's extraction (lead 45.1 ps against 75.3 ps
-# at SS), while the macros hung within 37 um agreed within 9 ps. A macro that lands early gets delay
-# buffers and one that lands late an early tap, below. The west tap never hangs on its own subtree.
+# within 30 um, so that they hang beside their pin, and widen by that step up to 120 um until a tap
+# lands within 10 ps. A long wire there is read slower by the placement estimate than by sign-off's
+# extraction: R16's log bank 2 hung 72.9 um from its tap with a lead of 45.1 ps on the estimate and
+# 75.3 ps extracted, where the macros hung within 37 um agreed within 9 ps. Holding macros within
+# 60 um (tried on R17's tree) left two macros 102 and 155 ps late, and their early taps then hung
+# 110 to 115 um away, so the reach stays. Launch buffers and branches search within 60 um. The west
+# tap never hangs on its own subtree.
 proc choose_tap {iterm target delay limit steps skip} {
   lassign [$iterm getAvgXY] found pin_x pin_y
   set candidates {}
@@ -488,7 +490,7 @@ for {set round 1} {$round <= 4} {incr round} {
     set target [item_target $kind [$inst getName] $arrivals]
     set skip [expr {$inst eq $west_tap ? $west_nets : {}}]
     if {$kind eq "branch"} { set skip $branch_skip }
-    set steps [expr {$kind in {macro launch branch} ? 2 : 1}]
+    set steps [expr {$kind eq "macro" ? 4 : $kind in {launch branch} ? 2 : 1}]
     lassign [choose_tap $input $target [dict get $delays [$inst getName]] $reach $steps $skip] net arrival distance
     if {[$input getNet] ne "NULL"} { $input disconnect }
     $input connect $net
