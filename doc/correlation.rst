@@ -224,6 +224,26 @@ net that fails the slew limit, ``net16848`` with 82 pins, read 237.2 ps at
 its worst load on global-route parasitics and 360.3 ps on sign-off's
 extraction. Neither was traced further.
 
+Run R16 (RTL of e2b383d, flow of db636c1, ECO of dc7c773, built from an empty
+build folder) gave a fifth point, from ``make rc-correlation`` inside
+``make signoff``:
+
+====== ====== ============ ==========
+Layer  Nets   Median ratio Within 10%
+====== ====== ============ ==========
+M2     1,029  1.070        30.5%
+M3     2,301  0.961        43.7%
+M4     2,293  1.020        42.3%
+M5     734    1.024        37.6%
+M6     1,280  0.993        31.3%
+M7     61     0.852        18.0%
+All    7,698  0.998        38.7%
+====== ====== ============ ==========
+
+The 10th and 90th percentiles are 0.782 and 1.434. Global-route WNS was
++0.5 ps and sign-off's +0.8 ps, 0.3 ps apart, across the ECO stage's 27
+flavour swaps and 10 hold-cell moves, which change no pins.
+
 The placement estimate had its own error, which R07 showed. Its signal wires
 use the mean of the fitted M2 to M7 figures along Steiner trees, and the
 same netlist read -53.9 ps at SS with that estimate and -134.5 ps once
@@ -240,6 +260,29 @@ percentile to about 1.3 at the 90th. It comes from the global router's
 topology, which differs from the detailed route's in its Steiner tree and
 detours, and from pin access, which the global route doesn't model. A factor
 that is the same for every net on a layer can't remove either.
+
+Two further trials on R16 tested that reading, each against R16's sign-off
+extraction at SS and on R16's netlist:
+
+- A factor for each class of net. Each net of R16's table was divided by
+  the median of its class, with classes by layer, routed length (under 30,
+  30 to 50, 50 to 80 and over 80 um) and fanout (1, 2 to 3, 4 to 8, more),
+  85 classes in all. Even so fitted to the very nets it is measured on, the
+  share within 10% rose only from 38.7% to 41.3%. Wire capacitance alone
+  spreads as widely: global route over sign-off has a 10th percentile of
+  0.85 and a 90th of 1.52, with 47.8% of the nets within 10%. So the
+  spread is not carried by layer, length or fanout, and no factor on the
+  estimate can remove it.
+- Another global router. R16's global-route database (``5_1_grt.odb``)
+  was routed again with OpenROAD's CUGR engine (``grt::set_use_cugr 1``,
+  the same layers and adjustment, 4 threads, 45 s), and compared by the
+  same script. Its topology agreed worse with the detailed route: 28.7%
+  within 10% (10th percentile 0.674, 90th 1.551), against FastRoute's
+  38.7%. FastRoute stays.
+
+Both trials are in ``runs/trials/``: ``rc_class_fit.py`` reads the folder
+that ``scripts/rc_correlation.py`` writes, and ``grt_cugr.tcl`` writes the
+database that ``rc_correlation.py --grt-db`` then compares.
 
 Estimates
 ---------
