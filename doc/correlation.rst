@@ -244,6 +244,12 @@ The 10th and 90th percentiles are 0.782 and 1.434. Global-route WNS was
 +0.5 ps and sign-off's +0.8 ps, 0.3 ps apart, across the ECO stage's 27
 flavour swaps and 10 hold-cell moves, which change no pins.
 
+Run R17 (R16's placement, flow of e7439c0 from the tree on) gave a sixth
+point: 40.4% of 7,686 nets within 10%, median 0.999, 10th and 90th
+percentiles 0.781 and 1.425 (M2 1.058, M3 0.967, M4 1.019, M5 1.010, M6
+0.990, M7 0.783 as medians). Global-route WNS was -5.3 ps and sign-off's
++6.3 ps, 11.6 ps apart, across the ECO's 35 flavour swaps.
+
 The placement estimate had its own error, which R07 showed. Its signal wires
 use the mean of the fitted M2 to M7 figures along Steiner trees, and the
 same netlist read -53.9 ps at SS with that estimate and -134.5 ps once

@@ -59,6 +59,11 @@ R16 db636c1 place    +3.9      0        not run   n/a not run  61,437 cells
             route    n/a       n/a      n/a       0   0        RTL of e2b383d
             eco      +1.2      0        +0.6 (FF) n/a n/a      41 flavour swaps
             sign-off +0.8      0        +0.6 (FF) 0   n/a      65,193 cells, 51.4%
+R17 e7439c0 cts      -3.2      -7.1     +8.3      n/a n/a      R16's placement
+            grt      -5.3      -5.3     +10.1     n/a 0        2,016 hold buffers
+            route    n/a       n/a      n/a       0   0        604,006 um of wire
+            eco      +1.4      0        +0.9 (FF) n/a n/a      35 flavour swaps
+            sign-off +6.3      0        +0.9 (FF) 0   n/a      65,016 cells, 51.4%
 === ======= ======== ========= ======== ========= === ======== ===================
 
 
@@ -91,6 +96,10 @@ R16 is the same RTL built from an empty build folder by the flow of db636c1 and
 the ECO of dc7c773 at 8 threads, in the project's checkout, with global-route
 margins taken from R15's misses (``runs/r16_rebuild.rst``).
 
+R17 is R16's placement with a new tree, in which the ``log_end`` launch
+registers are grouped by distance and cfg_clk is aimed at core_clk's mean,
+routed again through the same ECO (``runs/r17_tree.rst``).
+
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
-(R16, at commit 69eb258). It is written by ``signoff run signoff/rlu.toml --record`` and is not
+(R17, at commit 7b432b5). It is written by ``signoff run signoff/rlu.toml --record`` and is not
 edited by hand.

@@ -129,3 +129,64 @@ same OpenRCX rules as sign-off's) read at every corner:
 - Macro leads at SS: log bank 2 at 82.5 ps (its buffer again 72.9 um from
   its driver) and header bank 1 at 44.4 ps, against 60 +- 15. The other six
   lie between 50.4 and 65.9 ps.
+
+On sign-off's own extraction (below), the same report read the same figures
+to the tenth of a ps.
+
+Sign-off
+--------
+
+Before the whole run, sign-off's clocks check ran alone on the final
+database (``signoff run signoff/rlu.toml --only clocks -j 8`` with a folder of
+its own, 1,644 s):
+
+::
+
+    FAIL  clocks       16 of 17 items passed, 1644 s
+            fail pending/slew/*: nothing fails under the pending row rlu:clocks:slew/*: remove the row
+
+Sign-off's clock slew item judges the 6,724 register clock pins (worst
+37.6 ps at TT, ``u_axil.request_wdata[2]``), not a clock gate's clock pin,
+so the 60.6 ps of the own report is not its item. Commit 7b432b5 removed
+the row. A ``make signoff`` started at 73ef131, which still held it, was
+stopped during its sign-off run, and ``make signoff THREADS=8`` then ran at
+7b432b5 with the lock compared and ``--record``:
+
+::
+
+    PASS  clocks       16 of 16 items passed, 1746 s
+    SIGNOFF PASS rlu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+======================== ============== ==================== =========
+Sign-off figure          Limit          R17 (7b432b5)        R16
+======================== ============== ==================== =========
+Setup, func, SS          0 ps slack     +6.3 ps              +0.8 ps
+Setup, func, TT          0 ps slack     +105.7 ps            +96.1 ps
+Output setup, SS         0 ps slack     +83.7 ps             met
+Hold, FF                 0 ps slack     +0.9 ps              +0.6 ps
+Hold, SS                 0 ps slack     +21.2 ps             +14.8 ps
+Data slew, SS            320 ps         285.2 ps             passed
+Clock slew, TT           60 ps          37.6 ps              89.3 ps
+Port skew, SS            47.1 ps        42.7 ps              35.2 ps
+Static IR                2%             1.22% VSS, 0.97% VDD 1.14%
+Power                    -              88.2 mW              88.1 mW
+Cells placed             -              65,016               65,193
+Wire                     -              604,006 um           604,850 um
+======================== ============== ==================== =========
+
+The worst setup path at SS runs from ``ack3_data[16]`` into lane 3's
+``port_seq[16]``, and the worst hold path at FF from ``port_data[135]`` to
+``beat_data[135]`` in the ingress.
+
+Own checks, from the same ``make signoff``: floorplan pass (51.4% of the L,
+SLVT 24.9% of 65,016 cells), scan shift pass (8 chains, 6,724 flops, 216 s),
+reset X check pass on the RTL and the final netlist, WNS correlation pass
+(-5.3 ps at global route against +6.3 ps at sign-off, 11.6 ps apart across
+the ECO's 35 swaps), RC correlation FAIL at 40.4% of 7,686 nets within 10%
+(listed). ``make signoff`` therefore ends with status 1. The own clock
+report on sign-off's extraction (run by hand after ``make signoff``) fails the
+three limits given above, which stand in ``signoff/pending``.
+
+Not run: a tree that measures a hung gate's wire to its tap's driver, or that
+corrects long clock wires for the estimate's error; ``signoff run
+--release``.
