@@ -11,21 +11,22 @@ SRAM macros on an L-shaped outline.
 
 ![Routed rlu](doc/layout.png)
 
-The picture is painted from the final DEF of run R16 (`runs/r16_rebuild.rst`),
+The picture is painted from the final DEF of run R17 (`runs/r17_tree.rst`),
 on the frozen outline. The inset shows 4.5 x 3.7 um of cells and wires.
 
-**Status: not signed off. Release 1.0 is made from the best routed database,
-with the misses listed below.** Run R16 built the RTL of commit e2b383d from
-an empty build folder in this checkout, by `make final` and `make signoff` at
-8 threads, and ran the whole `signoff` configuration with the lock compared
-and `--record` at commit 69eb258. The verdict is `SIGNOFF OPEN`, 27 checks
-passed: everything that failed stands in `signoff/pending`. Setup is met at
-+0.8 ps at SS, hold at +0.6 ps at FF, and data slew, output budgets, port
-skew, IR, DRC, LVS, the die area goal, gate-level simulation, coverage and
-mutants pass. One item is open: the clock slew limit of 60 ps is missed on
-1 of 6,724 clock pins, at 89.3 ps at TT, on a leaf of its own that the tree
-gives the `log_end` registers. Only `SIGNOFF PASS` from `signoff` is signed
-off.
+**Status: signed off by `signoff` (SIGNOFF PASS), with one own check
+open.** Run R17 took R16's placement of the RTL of commit e2b383d through a
+new clock tree (flow of commit e7439c0), detailed routing and the ECO in this
+checkout at 8 threads, and `make signoff THREADS=8` at commit 7b432b5 ran
+the whole `signoff` configuration with the lock compared and `--record`:
+`SIGNOFF PASS rlu: 28 passed`. Setup is met at +6.3 ps at SS, hold at
++0.9 ps at FF, clock slew at 37.6 ps at worst against 60, and data slew,
+output budgets, port skew, IR, DRC, LVS, the die area goal, gate-level
+simulation, coverage and mutants pass. Of the own checks, the floorplan,
+scan shift, reset X and WNS correlation checks pass; the RC correlation
+check fails (40.4% of nets within 10%, against 90%) and the own clock report
+misses its own plan for two macros' clock lead, both listed in
+`signoff/pending` and below.
 
 ## RTL freeze
 
@@ -84,60 +85,61 @@ does not edit, hold it as the goal `die_area_um2` of 48,700 to 49,000 um2.
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in `runs/`.
-R16's figures come from its sign-off run at commit 69eb258
-(`runs/signoff.csv`), on the RTL of e2b383d (`runs/r16_rebuild.rst`).
+R17's figures come from its sign-off run in `make signoff` at commit 7b432b5
+(`runs/signoff.csv`), on the RTL of e2b383d (`runs/r17_tree.rst`).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C | 941.176 ps | +0.8 ps (R15: +15.9 ps) | R16 sign-off (69eb258) |
-| core_clk setup at TT | 941.176 ps | +96.1 ps | R16 sign-off |
-| Output port budgets at SS | 0 ps slack | met (setup at SS, all endpoints) | R16 sign-off |
-| Hold at SS and FF | 0 ps slack | +14.8 ps at SS, +0.6 ps at FF (R15: -3.7 ps at FF) | R16 sign-off |
-| Data slew | 320 ps | passed at every corner (R15: 360.3 ps at SS) | R16 sign-off |
-| Clock slew | 60 ps | 89.3 ps at TT on 1 of 6,724 clock pins (open) | R16 sign-off |
-| Port skew | 47.1 ps | 35.2 ps at SS | R16 sign-off |
-| Live latency, port to port | at most 5 cycles | 4 | bench `latency`, R16 sign-off |
+| core_clk setup at SS, 0.63 V, 100 C | 941.176 ps | +6.3 ps (R16: +0.8 ps) | R17 sign-off (7b432b5) |
+| core_clk setup at TT | 941.176 ps | +105.7 ps | R17 sign-off |
+| Output port budgets at SS | 0 ps slack | met, +83.7 ps at worst | R17 sign-off |
+| Hold at SS and FF | 0 ps slack | +21.2 ps at SS, +0.9 ps at FF | R17 sign-off |
+| Data slew | 320 ps | 285.2 ps at SS at worst | R17 sign-off |
+| Clock slew | 60 ps | 37.6 ps at TT on 6,724 register clock pins (R16: 89.3 ps on one pin) | R17 sign-off |
+| Port skew | 47.1 ps | 42.7 ps at SS | R17 sign-off |
+| Live latency, port to port | at most 5 cycles | 4 | bench `latency`, R17 sign-off |
 | Ack to its commit leaving | at most 12 cycles | 8 on the frontier lane, 12 through the bitmap pipeline | bench `latency` |
 | Records | one per two cycles | 2.0 cycles per record | bench `workload` |
 | Retransmit under full live load | a beat per two cycles | 1.0 cycle per beat | bench `workload` |
-| Cells | about 47,000 (ceiling 94,000) | 52,946 after synthesis, 65,193 placed and routed (2,208 hold buffers at global route) | R16 |
-| SLVT share | at most 35% of cells | 24.7% routed, after the ECO's swaps | R16, `check_floorplan.tcl` |
-| Utilization of the L | 52% routed | 51.4% | R16, `check_floorplan.tcl` |
-| Outline (goal `die_area_um2`) | 48,700 to 49,000 um2 | 48,890 um2 | R16 sign-off |
-| Static IR drop | at most 2% per rail | 1.14% at 88.1 mW (worst rail) | R16 sign-off |
-| Routing, DRC, LVS | clean | router 0 violations, routing check passed; drc and lvs passed | R16 sign-off |
-| Coverage | 90% of lines and branches | passed | R16 sign-off |
-| Mutants | 85% of 30, 70% of 20 | 96.7%, 95% (survivors listed in `doc/verification.rst`) | R16 sign-off |
-| Gate-level simulation | every run, four starts, both netlists | passed | R16 sign-off |
-| Scan shift through every chain | every bit | 8 chains, 6,724 flops, no mismatch on the final netlist | R16, `scan_shift.py` |
-| No unknown control output after reset | four-state | passed on the RTL and the final netlist | R16, `reset_xcheck.py` |
-| RC after global route against extraction | 10% on 90% of nets over 20 um | 38.7% of 7,698 nets (open) | R16, `rc_correlation.py` |
-| Post-global-route WNS against sign-off | within 25 ps | +0.5 against +0.8 ps, 0.3 ps apart, across the ECO's 41 swaps | R16, `wns_correlation.py` |
-| Clock tree (own report) | port skew 47.1 ps, clock slew 60 ps, macro lead 60 +- 15 ps, cfg_clk within 15 ps | on sign-off's extraction of R16: port skew passes; the log_end clock pin (89.3 ps), cfg_clk at +18.1 ps at SS and log bank 2's lead at 75.3 ps miss, open | R16, `clock_report.tcl` |
+| Cells | about 47,000 (ceiling 94,000) | 52,946 after synthesis, 65,016 placed and routed (2,016 hold buffers at global route) | R17 |
+| SLVT share | at most 35% of cells | 24.9% routed, after the ECO's swaps | R17, `check_floorplan.tcl` |
+| Utilization of the L | 52% routed | 51.4% | R17, `check_floorplan.tcl` |
+| Outline (goal `die_area_um2`) | 48,700 to 49,000 um2 | 48,890 um2 | R17 sign-off |
+| Static IR drop | at most 2% per rail | 1.22% on VSS, 0.97% on VDD, at 88.2 mW | R17 sign-off |
+| Routing, DRC, LVS | clean | router 0 violations, routing check passed; drc and lvs passed | R17 sign-off |
+| Coverage | 90% of lines and branches | passed | R17 sign-off |
+| Mutants | 85% of 30, 70% of 20 | 96.7%, 95% (survivors listed in `doc/verification.rst`) | R17 sign-off |
+| Gate-level simulation | every run, four starts, both netlists | passed | R17 sign-off |
+| Scan shift through every chain | every bit | 8 chains, 6,724 flops, no mismatch on the final netlist | R17, `scan_shift.py` |
+| No unknown control output after reset | four-state | passed on the RTL and the final netlist | R17, `reset_xcheck.py` |
+| RC after global route against extraction | 10% on 90% of nets over 20 um | 40.4% of 7,686 nets (open) | R17, `rc_correlation.py` |
+| Post-global-route WNS against sign-off | within 25 ps | -5.3 against +6.3 ps, 11.6 ps apart, across the ECO's 35 swaps | R17, `wns_correlation.py` |
+| Clock tree (own report) | port skew 47.1 ps, clock slew 60 ps, macro lead 60 +- 15 ps, cfg_clk within 15 ps | on sign-off's extraction of R17: port skew 42.7 ps and cfg_clk (+10.0 ps at SS, -5.0 at FF) pass; log bank 2's lead (82.5 ps), header bank 1's (44.4 ps) and one clock gate's pin (60.6 ps at TT) miss, open | R17, `clock_report.tcl` |
 | Protocol models | clean, under 5 minutes each | both clean, 4 min 41 s together | `make model` |
 
 ## Open items
 
-- Clock slew at TT reaches 89.3 ps on 1 of 6,724 clock pins in R16, against
-  60: `u_ingress.log_end[3]`, on one of the four leaf buffers that the tree
-  stage gives the 48 `log_end` registers to clock them 30 ps early. The
-  registers are dealt into groups of 12 by x alone, so a group can run tall;
-  the placement estimate read the tree's worst clock pin at 57.7 ps. Grouping
-  by both coordinates needs a new tree and route, which were not run.
-- R15's hold miss at FF (-3.7 ps on 3 endpoints) and data slew miss (360.3 ps
-  on one net of 82 pins) are met in R16, by margins at global route (35%
-  slew margin, 15 ps more hold margin on paths from data inputs) and an ECO
-  pass that moves hold cells on failing setup paths one flavour faster
-  (`runs/r16_rebuild.rst`). The input hold margin costs setup on the ack
-  inputs: R16's setup at SS is +0.8 ps, against +15.9 in R15.
+- R16's clock slew miss (89.3 ps at TT on one `log_end` register) is met in
+  R17: the tree stage now groups the `log_end` launch registers by distance
+  in both coordinates, so none lies more than 9.0 um from its leaf buffer.
+  cfg_clk is now aimed at core_clk's mean, and its balance passes the own
+  report (`runs/r17_tree.rst`).
+- Setup at SS is +6.3 ps in R17. Its worst paths run from the ack inputs
+  through the hold cells that global route's input hold margin adds, which
+  the ECO moves one flavour faster where hold allows (16 cells in R17).
 - An ECO with cells and an incremental detailed route was tried on R15 with
   2 hold buffers and 4 nets: the router still took pin access for the whole
   die and a first pass over it, at 27.7 GB when it was stopped
   (`runs/eco_stage.rst`). It stays outside the main line.
-- The own clock report, read on sign-off's extraction of R16, also misses its
-  own plan for cfg_clk's balance (18.1 ps after core_clk's mean at SS,
-  against 15) and log bank 2's clock lead (75.3 ps against 60 +- 15). The tree
-  stage balances on the placement estimate. Sign-off's timing passes.
+- The own clock report, read on sign-off's extraction of R17, misses its own
+  plan for two macros' clock lead (log bank 2 and header bank 1, at 82.5 and 44.4 ps at SS
+  against 60 +- 15), and it reads 60.6 ps at TT on one clock gate's clock
+  pin (`u_catchup.g_entry[0].u_entry_gate.u_icg`), which sign-off's clock
+  slew check, judged on register clock pins, does not count. The tree stage
+  balances on the placement estimate, which reads long clock wires slower
+  than the extraction, and it measures a hung gate's wire to the nearest pin
+  of its tap net rather than to the driver (`runs/r17_tree.rst`). Sign-off's
+  timing of every macro path passes.
 - R11's port skew miss came from its ECO, whose hold step had slowed seven
   clock buffers; the ECO now keeps every cell that drives a clock net out of
   its swaps (`runs/r11_pin_registers.rst`, `runs/r14_route.rst`).
@@ -146,9 +148,11 @@ R16's figures come from its sign-off run at commit 69eb258
   carried onto the routed database by odb in a stage of their own. The
   sizing and buffering ECO with incremental routing (`make eco-reroute`) has
   not completed a run.
-- The fitted layer RC gives 38.7% of nets within 10% on R16 (39.3% on R15), against 90%.
-  Per-layer factors can't remove the global router's spread
-  (`doc/correlation.rst`).
+- The fitted layer RC gives 40.4% of nets within 10% on R17 (38.7% on R16),
+  against 90%. Three attempts are recorded in `doc/correlation.rst`:
+  per-layer factors fitted to the kit's extraction rules, a factor for each
+  class of layer, length and fanout fitted on R16's own nets (41.3%), and
+  the CUGR global router (28.7%). The spread of single nets stays.
 - `repair_timing -setup` crashed without `-verbose` in three trials, and stops
   gaining after about 250 iterations, so the stages cap it at 600.
 - Two mutants survive (29 of 30 and 19 of 20 are caught, on R11's RTL and on
@@ -173,20 +177,24 @@ R16's figures come from its sign-off run at commit 69eb258
   132 s. Timing-driven global placement remains the longest step, and three
   placement changes tried on R09's netlist saved too little (the unscaled
   wire estimate, virtual repairs, and one reweighting instead of two).
-- R16's own checks ran in `make signoff` at commit dc7c773, whose sign-off
-  run failed only on the two pending rows for hold and data slew, under which
-  nothing failed any more, and on the clock pin. After the rows were changed
-  (69eb258), the whole configuration ran again by hand on the same database
-  with `--record`; `make signoff` was not run again.
+- R17's sign-off is the run inside `make signoff THREADS=8` at commit 7b432b5.
+  Before it, sign-off's clocks check was run alone (`--only clocks`, its own
+  folder) on the same database. It failed only on the pending row for clock
+  slew, under which nothing failed any more, so 7b432b5 removed that row. A
+  first `make signoff` at 73ef131, which still held the row, was stopped
+  during its sign-off run. `make signoff` ends with status 1, because
+  `rc_correlation.py` fails, as listed.
 
 ## Release 1.0
 
-Release 1.0 hands off R16: the final database, GDS and views that
-`make final` and `make signoff` built from an empty build folder at commit
-dc7c773, with the figures of the sign-off run at commit 69eb258 given above.
-It is not signed off: the verdict is `SIGNOFF OPEN`, with the clock slew on
-one pin open, so `signoff run --release` was not run. It replaces the
-release 1.0 text of commit ea2de7d, which handed off R07; no tag of that
+Release 1.0 hands off R17: the final database, GDS and views that
+`make final` and `make views` built at commit e7439c0 (the stages from the
+clock tree on; the stage stamps kept R16's synthesis and placement, whose
+inputs no later commit changed), signed off by `make signoff` at commit
+7b432b5 with the figures above. Its
+verdict is `SIGNOFF PASS`. `signoff run --release` was not run. The own RC
+correlation check and the own clock report's macro leads stay open, as
+listed. It replaces the release 1.0 text that handed off R16; no tag of that
 name exists in this repository.
 
 ## Using it
