@@ -14,19 +14,21 @@ SRAM macros on an L-shaped outline.
 The picture is painted from the final DEF of run R17 (`runs/r17_tree.rst`),
 on the frozen outline. The inset shows 4.5 x 3.7 um of cells and wires.
 
-**Status: signed off by `signoff` (SIGNOFF PASS), with one own check
+**Status: signed off by `signoff` (SIGNOFF PASS), with two own checks
 open.** Run R17 took R16's placement of the RTL of commit e2b383d through a
 new clock tree (flow of commit e7439c0), detailed routing and the ECO in this
-checkout at 8 threads, and `make signoff THREADS=8` at commit 7b432b5 ran
-the whole `signoff` configuration with the lock compared and `--record`:
-`SIGNOFF PASS rlu: 28 passed`. Setup is met at +6.3 ps at SS, hold at
-+0.9 ps at FF, clock slew at 37.6 ps at worst against 60, and data slew,
-output budgets, port skew, IR, DRC, LVS, the die area goal, gate-level
+checkout at 8 threads. Its build folder held R16's stages, which R16 had
+built from an empty folder, and the content stamps kept those up to
+placement, whose inputs had not changed. `make signoff THREADS=8` at commit
+7b432b5 ran the whole `signoff` configuration with the lock compared and
+`--record`: `SIGNOFF PASS rlu: 28 passed`. Setup is met at +6.3 ps at SS,
+hold at +0.9 ps at FF, clock slew at 37.6 ps at worst against 60, and data
+slew, output budgets, port skew, IR, DRC, LVS, the die area goal, gate-level
 simulation, coverage and mutants pass. Of the own checks, the floorplan,
-scan shift, reset X and WNS correlation checks pass; the RC correlation
-check fails (40.4% of nets within 10%, against 90%) and the own clock report
-misses its own plan for two macros' clock lead, both listed in
-`signoff/pending` and below.
+scan shift, reset X and WNS correlation checks pass. The RC correlation
+check fails (40.4% of nets within 10%, against 90%). The own clock report
+misses its own plan for two macros' clock lead and reads 60.6 ps on one
+clock gate's clock pin. Both are listed in `signoff/pending` and below.
 
 ## RTL freeze
 
