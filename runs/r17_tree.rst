@@ -187,6 +187,14 @@ the ECO's 35 swaps), RC correlation FAIL at 40.4% of 7,686 nets within 10%
 report on sign-off's extraction (run by hand after ``make signoff``) fails the
 three limits given above, which stand in ``signoff/pending``.
 
+With the release bars, ``signoff run signoff/rlu.toml --release -j 12`` ran at
+commit 5034004 on the same database, in a folder of its own and without
+``--record`` (1,582 s for its longest check):
+
+::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS rlu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Not run: a tree that measures a hung gate's wire to its tap's driver, or that
-corrects long clock wires for the estimate's error; ``signoff run
---release``.
+corrects long clock wires for the estimate's error.

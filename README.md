@@ -194,9 +194,11 @@ Release 1.0 hands off R17: the final database, GDS and views that
 clock tree on; the stage stamps kept R16's synthesis and placement, whose
 inputs no later commit changed), signed off by `make signoff` at commit
 7b432b5 with the figures above. Its
-verdict is `SIGNOFF PASS`. `signoff run --release` was not run. The own RC
-correlation check and the own clock report's macro leads stay open, as
-listed. It replaces the release 1.0 text that handed off R16; no tag of that
+verdict is `SIGNOFF PASS`. `signoff run signoff/rlu.toml --release -j 12`
+then ran at commit 5034004 on the same database, in a folder of its own,
+without `--record`: `SIGNOFF PASS rlu: 29 passed` (the record check compared
+`runs/signoff.csv` and passed). The own RC correlation check and the own
+clock report stay open, as listed. It replaces the release 1.0 text that handed off R16; no tag of that
 name exists in this repository.
 
 ## Using it
