@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 47,000 cells; ceiling at twice that
-cells = 94000
+# planned size from the requirements: about 47,000 cells
+cells = 47000
 
 # cfg_clk is core_clk divided by two, rising edges aligned
 related_clocks = [["core_clk", "cfg_clk"]]
