@@ -318,7 +318,7 @@ module rlu #(
   wire         merge_leave;
   wire [5:0]   merge_position;
   wire         gap_window;
-  wire         gap_parking;
+  wire [5:0]   gap_parking;
   wire [59:0]  parked_first;
   wire         context_free;
   wire         context_spare;
@@ -445,6 +445,7 @@ module rlu #(
   wire [10:0]                    commit_point;
   wire                           commit_open;
   wire [10*CATCHUP_CONTEXTS-1:0] context_point;
+  wire [CATCHUP_CONTEXTS-1:0]    context_base;
 
   rlu_quorum #(
     .CATCHUP_CONTEXTS (CATCHUP_CONTEXTS)
@@ -463,7 +464,7 @@ module rlu #(
     .grant_valid          (grant_valid),
     .grant_first          (grant_first),
     .gap_parking          (gap_parking),
-    .context_busy         (context_busy[CATCHUP_CONTEXTS-1:0]),
+    .context_busy         (context_base),
     .context_point        (context_point),
     .base                 (base),
     .base_next            (base_next),
@@ -523,6 +524,7 @@ module rlu #(
     .rtx_data           (rtx_data),
     .rtx_ready          (rtx_ready),
     .context_busy       (context_busy),
+    .context_base       (context_base),
     .context_point      (context_point),
     .count_rtx          (count_rtx)
   );

@@ -61,7 +61,7 @@ module rlu_ack (
 
   // gap requests
   input  wire         gap_window,
-  output reg          gap_parking,
+  output reg  [5:0]   gap_parking,
   output wire [5:0]   gap_parked,
   output wire [59:0]  parked_first,
   input  wire         context_free,
@@ -260,12 +260,12 @@ module rlu_ack (
   // parking and error events
   always @(posedge clk) begin
     if (reset) begin
-      gap_parking <= 1'b0;
+      gap_parking <= 6'd0;
       event_ack_ahead <= 1'b0;
       event_gap_invalid <= 1'b0;
       event_ack_kind <= 1'b0;
     end else begin
-      gap_parking <= |lane_park;
+      gap_parking <= lane_park;
       event_ack_ahead <= |lane_ahead;
       event_gap_invalid <= |lane_gap_invalid;
       event_ack_kind <= |lane_kind;

@@ -1,6 +1,6 @@
 // AXI4-Lite slave on cfg_clk and its handshake to the register file on core_clk.
 // AW and W are held as they arrive, and a held write goes ahead of a read. An access raises request for
-// one cfg cycle. The register file performs it at the first core edge unless it is in reset there, and
+// one cfg cycle, unless the core was in reset while the front end held it. The register file performs it at the first core edge unless it is in reset there, and
 // answers with done, so an access without done at the end of the cfg cycle gets SLVERR. Since cfg_clk is
 // core_clk divided by two with aligned rising edges, every path of this handshake is one core cycle
 // long and no synchronizer is needed.
@@ -28,7 +28,7 @@ module rlu_axil (
   input  wire        axil_rready,
   output reg         irq,
 
-  output reg         request,
+  output wire        request,
   output reg         request_write,
   output wire [11:2] request_addr,
   output reg  [31:0] request_wdata,
@@ -39,6 +39,11 @@ module rlu_axil (
   input  wire        irq_level
 );
 
+  reg        access;
+  reg        access_live;
+  reg        write_addr_live;
+  reg        write_data_live;
+  reg        read_addr_live;
   reg        write_addr_held;
   reg        write_data_held;
   reg        read_addr_held;
@@ -68,11 +73,17 @@ module rlu_axil (
   end
 
   // issue and completion
+  // An access is live when each of its parts was taken after the last core cycle in reset. One that
+  // the front end held, whole or in part, while the core was in reset is finished without a request
+  // to the register file, so it gets SLVERR (read data 0), and a held access that the front end's
+  // power-up state makes up is never performed after a core reset.
   wire response_busy = axil_bvalid | axil_rvalid;
-  wire start_write = ~request & ~response_busy & write_addr_held & write_data_held;
-  wire start_read = ~request & ~response_busy & read_addr_held & ~write_addr_held & ~write_data_held;
-  wire finish_write = request & request_write;
-  wire finish_read = request & ~request_write;
+  wire start_write = ~access & ~response_busy & write_addr_held & write_data_held;
+  wire start_read = ~access & ~response_busy & read_addr_held & ~write_addr_held & ~write_data_held;
+  wire finish_write = access & request_write;
+  wire finish_read = access & ~request_write;
+
+  assign request = access & access_live;
 
   wire write_addr_held_next = (write_addr_held | write_addr_taken) & ~finish_write;
   wire write_data_held_next = (write_data_held | write_data_taken) & ~finish_write;
@@ -86,7 +97,11 @@ module rlu_axil (
       axil_awready <= 1'b0;
       axil_wready <= 1'b0;
       axil_arready <= 1'b0;
-      request <= 1'b0;
+      access <= 1'b0;
+      access_live <= 1'b0;
+      write_addr_live <= 1'b0;
+      write_data_live <= 1'b0;
+      read_addr_live <= 1'b0;
       request_write <= 1'b0;
       axil_bvalid <= 1'b0;
       bresp_error <= 1'b0;
@@ -102,11 +117,16 @@ module rlu_axil (
       axil_wready <= ~core_reset_ahead & ~write_data_held_next;
       axil_arready <= ~core_reset_ahead & ~read_addr_held_next;
 
+      write_addr_live <= ~core_reset_ahead & (write_addr_live | write_addr_taken) & ~finish_write;
+      write_data_live <= ~core_reset_ahead & (write_data_live | write_data_taken) & ~finish_write;
+      read_addr_live <= ~core_reset_ahead & (read_addr_live | read_addr_taken) & ~finish_read;
+      access_live <= (start_write & write_addr_live & write_data_live) | (start_read & read_addr_live);
+
       if (start_write | start_read) begin
-        request <= 1'b1;
+        access <= 1'b1;
         request_write <= start_write;
       end else begin
-        request <= 1'b0;
+        access <= 1'b0;
       end
 
       if (finish_write) begin

@@ -2,7 +2,8 @@
 // A granted gap request loads the lowest free context, which then replays its records from the log
 // in sequence order. The scheduler reads one beat a cycle from a bank that no live write takes in
 // that cycle, and keeps to one context until both beats of its record are read, so records never
-// interleave. Reads are issued only against free queue space, counted from issue to transfer.
+// interleave. Reads are issued only against free queue space, counted from issue to transfer: the
+// queue of five beats and the output register hold three records.
 module rlu_catchup #(
   parameter CATCHUP_CONTEXTS = 12
 ) (
@@ -32,12 +33,13 @@ module rlu_catchup #(
   input  wire         rtx_ready,
 
   output wire [15:0]  context_busy,
+  output wire [CATCHUP_CONTEXTS-1:0]    context_base,
   output wire [10*CATCHUP_CONTEXTS-1:0] context_point,
   output reg          count_rtx
 );
 
   localparam CONTEXTS = CATCHUP_CONTEXTS;
-  localparam QUEUE = 4;
+  localparam QUEUE = 5;
   localparam [2:0] CREDITS = QUEUE + 1;
 
   reg  [CONTEXTS-1:0]   busy;
@@ -66,7 +68,10 @@ module rlu_catchup #(
   reg  [CONTEXTS-1:0]         serve_after;
   reg  [2:0]                  outstanding;
 
+  // A record starts only with room for both of its beats, so its second beat is read within the
+  // bank conflicts of the next cycles, whatever rtx_ready does.
   wire credit = outstanding < CREDITS;
+  wire credit_record = outstanding < CREDITS - 3'd1;
 
   // contexts that can start a record in the next cycle
   reg [CONTEXTS-1:0] ready_to_start;
@@ -112,12 +117,26 @@ module rlu_catchup #(
   end
 
   wire second_beat = locked & credit & ~catchup_bank_busy[lock_point[1:0]];
-  wire first_beat = ~locked & credit & (|ready_to_start);
+  wire first_beat = ~locked & credit_record & (|ready_to_start);
 
   // A context ends after its last record, and a context of a disabled replica or a stopped unit
-  // ends once no record of it is half read.
-  wire lock_done = second_beat & ((lock_left == 10'd1) | ~enable | ~lane_enabled[lock_replica]);
+  // ends once no record of it is half read. A stop or a disable seen in any cycle while a record is
+  // half read is kept in lock_stop, so the context ends after that record even if the unit or the
+  // replica is enabled again before its second beat is read. Such a context no longer counts in
+  // the log base.
+  reg  lock_stop;
+  wire stop_seen = ~enable | ~lane_enabled[lock_replica];
+  wire lock_done = second_beat & ((lock_left == 10'd1) | lock_stop | stop_seen);
   wire [CONTEXTS-1:0] ending = (~running & ~(lock_select & {CONTEXTS{locked}})) | ({CONTEXTS{lock_done}} & lock_select);
+
+  always @(posedge clk) begin
+    if (reset)
+      lock_stop <= 1'b0;
+    else
+      lock_stop <= locked & ~second_beat & (lock_stop | stop_seen);
+  end
+
+  assign context_base = busy & ~(lock_select & {CONTEXTS{lock_stop}});
 
   always @(posedge clk) begin
     if (reset) begin
@@ -213,8 +232,8 @@ module rlu_catchup #(
 
   // retransmit queue in front of the output register
   reg  [QUEUE-1:0] queue_valid;
-  reg  [1:0]       queue_head;
-  reg  [1:0]       queue_tail;
+  reg  [2:0]       queue_head;
+  reg  [2:0]       queue_tail;
   wire             queue_empty = ~|queue_valid;
   wire             output_free = ~rtx_valid | rtx_ready;
   wire             from_queue = output_free & ~queue_empty;
@@ -229,7 +248,7 @@ module rlu_catchup #(
       // The entry at the tail is written on every arrival, also on a bypass, where it stays invalid.
       // This keeps rtx_ready out of the gate enable, because its 470 ps input budget leaves too
       // little time ahead of a gate that is clocked early for its 260 flops.
-      wire         write = arrive_valid & (queue_tail == entry[1:0]);
+      wire         write = arrive_valid & (queue_tail == entry[2:0]);
       wire         entry_clk;
       reg  [259:0] entry_data;
 
@@ -250,14 +269,14 @@ module rlu_catchup #(
   always @(posedge clk) begin
     if (reset) begin
       queue_valid <= {QUEUE{1'b0}};
-      queue_head <= 2'd0;
-      queue_tail <= 2'd0;
+      queue_head <= 3'd0;
+      queue_tail <= 3'd0;
     end else begin
-      queue_valid <= (queue_valid & ~({QUEUE{from_queue}} & (4'b0001 << queue_head))) | ({QUEUE{enqueue}} & (4'b0001 << queue_tail));
+      queue_valid <= (queue_valid & ~({QUEUE{from_queue}} & (5'b00001 << queue_head))) | ({QUEUE{enqueue}} & (5'b00001 << queue_tail));
       if (from_queue)
-        queue_head <= queue_head + 2'd1;
+        queue_head <= (queue_head == QUEUE - 1) ? 3'd0 : queue_head + 3'd1;
       if (enqueue)
-        queue_tail <= queue_tail + 2'd1;
+        queue_tail <= (queue_tail == QUEUE - 1) ? 3'd0 : queue_tail + 3'd1;
     end
   end
 

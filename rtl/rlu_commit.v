@@ -1,4 +1,5 @@
-// Commit engine: header reads below the commit point, release in sequence order, time stamp.
+// Commit engine: header reads below the commit point, release in sequence order below the current
+// commit point, time stamp.
 // Headers are read ahead of the next commit into a buffer of eight slots indexed by s[2:0]. Commits
 // N and N+1 sit in different header banks, so when the bank of the next header to read is being
 // written, the one after it is read first. The next commit leaves from its slot, or straight from
@@ -95,10 +96,13 @@ module rlu_commit (
     end
   end
 
-  // release of the next commit
+  // release of the next commit, while it lies below the commit point as it stands now, since a
+  // header read under a higher point may wait in its slot after the point has fallen
   wire [2:0]  head = commit_seq[2:0];
+  wire [10:0] release_left = commit_point - commit_seq[10:0];
+  wire        head_below = commit_open & (release_left != 11'd0) & ~release_left[10];
   wire        head_arrives = arrive_valid & (arrive_slot == head);
-  wire        release_now = enable & ~seed & ~skid_valid & (slot_full[head] | head_arrives);
+  wire        release_now = enable & ~seed & ~skid_valid & head_below & (slot_full[head] | head_arrives);
   wire [63:0] release_header = slot_full[head] ? slot_header[head] : header_read_data;
   wire        keep_arrival = arrive_valid & ~(release_now & head_arrives);
 

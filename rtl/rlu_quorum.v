@@ -2,7 +2,8 @@
 // The commit point is the Q-th highest frontier of the enabled lanes: the first stage compares every
 // pair of frontier offsets, the second ranks each lane and selects the one of rank Q - 1. The log
 // base is the lowest offset of its points, found by a minimum tree over three cycles while the base
-// stands still, and added to the base in a fourth, so the base can move every fourth cycle.
+// stands still, and added to the base in a fourth, so the base can move every fourth cycle. Gap
+// requests parked while the tree runs are added to its minimum from a register of their own.
 module rlu_quorum #(
   parameter CATCHUP_CONTEXTS = 12
 ) (
@@ -20,7 +21,7 @@ module rlu_quorum #(
   input  wire [59:0]  parked_first,
   input  wire         grant_valid,
   input  wire [9:0]   grant_first,
-  input  wire         gap_parking,
+  input  wire [5:0]   gap_parking,
   input  wire [CATCHUP_CONTEXTS-1:0]    context_busy,
   input  wire [10*CATCHUP_CONTEXTS-1:0] context_point,
 
@@ -207,28 +208,44 @@ module rlu_quorum #(
     lowest <= lowest_next;
 
   // The tree needs three cycles, and the base stands still meanwhile, so every offset in it is
-  // taken from the same base. A gap request parked after the first of them is missing from the
-  // tree, so that update is skipped. Lanes park nothing in the last cycle, which gap_window tells
-  // them one cycle ahead.
+  // taken from the same base. It samples its points in the first cycle of the four. Lanes park
+  // requests only in the first two cycles, which gap_window tells them one cycle ahead. A request
+  // parked in either of them is missing from the tree, so its offset, read from the lane's parked
+  // registers in the cycle after it parks (gap_parking), is kept in late_low, and the update takes
+  // the lower of the two.
   reg [1:0] phase;
-  reg       skip;
+  reg [9:0] late_low;
+  reg [9:0] fresh_low;
+  integer   fresh_lane;
+
+  always @(*) begin
+    fresh_low = FAR;
+    for (fresh_lane = 0; fresh_lane < 6; fresh_lane = fresh_lane + 1)
+      if (gap_parking[fresh_lane])
+        fresh_low = lower(fresh_low, point_offset[10*(6 + fresh_lane) +: 10]);
+  end
 
   always @(posedge clk) begin
     if (reset | seed) begin
       phase <= 2'd0;
-      skip <= 1'b0;
       gap_window <= 1'b1;
     end else begin
       phase <= phase + 2'd1;
-      skip <= (phase != 2'd3) & (skip | gap_parking);
-      gap_window <= phase != 2'd2;
+      gap_window <= (phase == 2'd3) | (phase == 2'd0);
     end
+  end
+
+  always @(posedge clk) begin
+    if (reset | seed | (phase == 2'd3))
+      late_low <= FAR;
+    else
+      late_low <= lower(late_low, fresh_low);
   end
 
   // The ack lanes take the base's next value for the log end offset, which rlu_ack registers.
   assign base_next = reset ? 48'd0 :
                      seed ? start_seq :
-                     ((phase == 2'd3) & ~skip & ~gap_parking) ? base + {38'd0, lowest} : base;
+                     (phase == 2'd3) ? base + {38'd0, lower(lowest, late_low)} : base;
 
   always @(posedge clk)
     base <= base_next;
