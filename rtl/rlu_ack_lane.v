@@ -63,7 +63,7 @@ module rlu_ack_lane (
   wire selective = port_kind == 2'b00;
   wire gap = port_kind == 2'b01;
 
-  // A gap request waits while one is parked, and in the last two cycles before a base update.
+  // A gap request waits while one is parked, and parks only in the first cycle of the base window.
   wire stall = lane_enabled & (job_waiting | job_busy | (gap & (parked | ~gap_window)));
   wire take = port_valid & ~stall;
   wire active = take & lane_enabled & enable;

@@ -3,7 +3,7 @@
 // pair of frontier offsets, the second ranks each lane and selects the one of rank Q - 1. The log
 // base is the lowest offset of its points, found by a minimum tree over three cycles while the base
 // stands still, and added to the base in a fourth, so the base can move every fourth cycle. Gap
-// requests parked while the tree runs are added to its minimum from a register of their own.
+// requests park only in the first of the four cycles, and join the tree at its last stage.
 module rlu_quorum #(
   parameter CATCHUP_CONTEXTS = 12
 ) (
@@ -199,31 +199,32 @@ module rlu_quorum #(
         octet_low[10*octet_index +: 10] <= quad_low[20*octet_index +: 10];
   end
 
+  // requests parked in the window's first cycle
+  // The tree samples its points at the end of that cycle, before such a request shows as parked, so
+  // its offset is taken from the lane's parked registers in the next cycle and joins the last
+  // stage of the tree.
+  reg [59:0] fresh_offset;
+  integer    fresh_lane;
+
+  always @(posedge clk)
+    for (fresh_lane = 0; fresh_lane < 6; fresh_lane = fresh_lane + 1)
+      fresh_offset[10*fresh_lane +: 10] <= gap_parking[fresh_lane] ? point_offset[10*(6 + fresh_lane) +: 10] : FAR;
+
+  wire [9:0] fresh_low = lower(lower(lower(fresh_offset[9:0], fresh_offset[19:10]), lower(fresh_offset[29:20], fresh_offset[39:30])),
+                               lower(fresh_offset[49:40], fresh_offset[59:50]));
+
   // tree stage C: the last two levels, padded to four groups
   wire [39:0] octet_padded = {{(40 - 10*OCTETS){1'b1}}, octet_low};
   reg  [9:0]  lowest;
   wire [9:0]  lowest_next = lower(lower(octet_padded[9:0], octet_padded[19:10]), lower(octet_padded[29:20], octet_padded[39:30]));
 
   always @(posedge clk)
-    lowest <= lowest_next;
+    lowest <= lower(lowest_next, fresh_low);
 
   // The tree needs three cycles, and the base stands still meanwhile, so every offset in it is
-  // taken from the same base. It samples its points in the first cycle of the four. Lanes park
-  // requests only in the first two cycles, which gap_window tells them one cycle ahead. A request
-  // parked in either of them is missing from the tree, so its offset, read from the lane's parked
-  // registers in the cycle after it parks (gap_parking), is kept in late_low, and the update takes
-  // the lower of the two.
+  // taken from the same base. Lanes park requests only in the first cycle of the four, which
+  // gap_window tells them one cycle ahead.
   reg [1:0] phase;
-  reg [9:0] late_low;
-  reg [9:0] fresh_low;
-  integer   fresh_lane;
-
-  always @(*) begin
-    fresh_low = FAR;
-    for (fresh_lane = 0; fresh_lane < 6; fresh_lane = fresh_lane + 1)
-      if (gap_parking[fresh_lane])
-        fresh_low = lower(fresh_low, point_offset[10*(6 + fresh_lane) +: 10]);
-  end
 
   always @(posedge clk) begin
     if (reset | seed) begin
@@ -231,21 +232,14 @@ module rlu_quorum #(
       gap_window <= 1'b1;
     end else begin
       phase <= phase + 2'd1;
-      gap_window <= (phase == 2'd3) | (phase == 2'd0);
+      gap_window <= phase == 2'd3;
     end
-  end
-
-  always @(posedge clk) begin
-    if (reset | seed | (phase == 2'd3))
-      late_low <= FAR;
-    else
-      late_low <= lower(late_low, fresh_low);
   end
 
   // The ack lanes take the base's next value for the log end offset, which rlu_ack registers.
   assign base_next = reset ? 48'd0 :
                      seed ? start_seq :
-                     (phase == 2'd3) ? base + {38'd0, lower(lowest, late_low)} : base;
+                     (phase == 2'd3) ? base + {38'd0, lowest} : base;
 
   always @(posedge clk)
     base <= base_next;
