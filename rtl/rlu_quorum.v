@@ -201,25 +201,30 @@ module rlu_quorum #(
 
   // requests parked in the window's first cycle
   // The tree samples its points at the end of that cycle, before such a request shows as parked, so
-  // its offset is taken from the lane's parked registers in the next cycle and joins the last
-  // stage of the tree.
-  reg [59:0] fresh_offset;
-  integer    fresh_lane;
+  // in the next cycle the parked lanes' offsets are taken in pairs, as in stage A, and join the
+  // last stage.
+  reg [29:0] fresh_pair;
+  wire [59:0] fresh_offset;
+  integer    fresh_index;
+
+  generate
+    for (index = 0; index < 6; index = index + 1) begin : g_fresh
+      assign fresh_offset[10*index +: 10] = gap_parking[index] ? point_offset[10*(6 + index) +: 10] : FAR;
+    end
+  endgenerate
 
   always @(posedge clk)
-    for (fresh_lane = 0; fresh_lane < 6; fresh_lane = fresh_lane + 1)
-      fresh_offset[10*fresh_lane +: 10] <= gap_parking[fresh_lane] ? point_offset[10*(6 + fresh_lane) +: 10] : FAR;
+    for (fresh_index = 0; fresh_index < 3; fresh_index = fresh_index + 1)
+      fresh_pair[10*fresh_index +: 10] <= lower(fresh_offset[20*fresh_index +: 10], fresh_offset[20*fresh_index + 10 +: 10]);
 
-  wire [9:0] fresh_low = lower(lower(lower(fresh_offset[9:0], fresh_offset[19:10]), lower(fresh_offset[29:20], fresh_offset[39:30])),
-                               lower(fresh_offset[49:40], fresh_offset[59:50]));
-
-  // tree stage C: the last two levels, padded to four groups
+  // tree stage C: the last two levels, padded to four groups, and the parked lanes' pairs
   wire [39:0] octet_padded = {{(40 - 10*OCTETS){1'b1}}, octet_low};
+  wire [9:0]  octet_lowest = lower(lower(octet_padded[9:0], octet_padded[19:10]), lower(octet_padded[29:20], octet_padded[39:30]));
+  wire [9:0]  fresh_lowest = lower(lower(fresh_pair[9:0], fresh_pair[19:10]), fresh_pair[29:20]);
   reg  [9:0]  lowest;
-  wire [9:0]  lowest_next = lower(lower(octet_padded[9:0], octet_padded[19:10]), lower(octet_padded[29:20], octet_padded[39:30]));
 
   always @(posedge clk)
-    lowest <= lower(lowest_next, fresh_low);
+    lowest <= lower(octet_lowest, fresh_lowest);
 
   // The tree needs three cycles, and the base stands still meanwhile, so every offset in it is
   // taken from the same base. Lanes park requests only in the first cycle of the four, which
