@@ -224,6 +224,7 @@ check-cases: place
 	openroad -no_init -no_splash -exit tests/cases/floorplan_slvt_heavy.tcl
 	if env RLU_CHECK_DB=$(PNR)/cases/floorplan_slvt_heavy.odb $(OPENROAD) scripts/check_floorplan.tcl; then exit 1; fi
 	if python3 scripts/reset_xcheck.py --case tests/cases/reset_xcheck_cmt_valid_unreset.v --work build/reset_xcheck_case; then exit 1; fi
+	if python3 scripts/reset_xcheck.py --case tests/cases/reset_xcheck_axil_held_access.v --order core_first --work build/reset_xcheck_axil_case; then exit 1; fi
 	if python3 scripts/wns_correlation.py --grt-timing tests/cases/wns_apart_grt_timing.txt --report tests/cases/wns_apart_report.json; then exit 1; fi
 
 check-cases-routed: final

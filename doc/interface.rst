@@ -87,8 +87,9 @@ While the core logic is in reset:
   t + 3 is lost with everything else inside the unit;
 * the AXI4-Lite port holds ``axil_awready``, ``axil_wready`` and
   ``axil_arready`` low, because every register lives in the core domain;
-* an access that the front end holds but that no core edge has yet performed
-  is answered with SLVERR (read data 0).
+* an access that the front end holds, whole or in part, is answered with
+  SLVERR (read data 0) and is never performed. That includes a write whose AW
+  is taken before the reset and whose W comes after the core runs again.
 
 While only the cfg logic is in reset, ``axil_*`` outputs and ``irq`` are low
 and the core keeps running on its register values. An access that the core
@@ -112,7 +113,8 @@ in_tvalid          in    1      core_clk beat valid
 in_tlast           in    1      core_clk high on the second beat of a record
 in_tready          out   1      core_clk beat accepted when high with valid
 live_valid         out   1      core_clk live beat (no backpressure)
-live_last          out   1      core_clk second beat of the record
+live_last          out   1      core_clk second beat as the unit counts beats,
+                                         whatever ``in_tlast`` was
 live_mask          out   6      core_clk replicas the record is sent to
 live_data          out   256    core_clk record beat
 rtx_valid          out   1      core_clk retransmit beat valid
@@ -205,24 +207,27 @@ and the beat is still taken as the count says.
 The first beat's sequence must equal the next expected sequence ``next``. A
 record whose sequence differs sets ``ERR_STATUS.SEQ_GAP`` and is dropped with
 both its beats: it is not logged, sent or counted, and ``next`` stays.
-An accepted record increments ``next`` and ``RECORD_COUNT``.
+A record is accepted with its first beat, which increments ``next`` and
+``RECORD_COUNT``.
 
 ``in_tready`` for a first beat is high only while the unit is enabled and the
 log is not full. For a second beat it is high whenever the core logic is out of
-reset, so a record once started always completes.
+reset, so a record once started can always complete, as long as it does so
+before ``ENABLE`` rises again (see `Stop and restart`_).
 
-Every accepted record leaves on ``live_*`` with the same beat pattern as it
-arrived, each beat exactly four cycles after the cycle in which it was accepted
-(live latency 4 cycles, against a limit of 5). ``live_mask`` is
-``REPLICA_EN`` as sampled for the record's first beat and is the same on both
-beats, so a mask change between the beats never sends half a record.
+Every accepted record leaves on ``live_*``, each beat exactly four cycles
+after the cycle in which that beat was taken (live latency 4 cycles, against a
+limit of 5). ``live_mask`` is ``REPLICA_EN`` as sampled for the record's first
+beat and is the same on both beats, so a mask change between the beats never
+sends half a record.
 
 Log and log base
 ~~~~~~~~~~~~~~~~
 
 The log holds the last 512 records. The log base is the lowest sequence still
 needed: the lowest, as offsets from the previous base, of every enabled
-replica's frontier, every active catch-up context's read point, the first
+replica's frontier, the read point of every catch-up context from its grant
+until it has read its last record or a stop or a disable ends it, the first
 sequence of every parked gap request, and the next commit to emit. The base
 never moves back. The log is full when ``next`` is 512 above the base,
 counting records in flight between the port and the log. Only records below
@@ -233,12 +238,15 @@ Acks and frontiers
 
 The ack, gap and commit rules below measure against the log end L: one past
 the newest record whose second beat has been written into the log. L trails
-``next`` only while a record is between the port and the log, and every beat
-that has appeared on ``live_*`` lies below L.
+``next`` only while a record is between the port and the log, and every
+record whose second beat has appeared on ``live_*`` lies below L.
 
 Each replica r has a frontier f(r): every sequence below it is known to be held
-by r. Acks from the six replicas are taken in parallel, one per replica per
-cycle.
+by r. Each replica's port takes at most one beat per cycle, and the six ports
+work in parallel. A beat is applied in its lane cycle, which is the cycle after
+its transfer, or later while the port is stalled (see the ready rules below).
+Every check of an ack or a gap request against L and the base uses their
+values in its lane cycle.
 
 For a selective ack with base B, let d be B minus the base as a signed 48-bit
 number. If d is above L minus the base, the ack is ahead of anything
@@ -265,6 +273,29 @@ and an invalid word reads as zero, so a bit stored one log lap earlier can never
 move a frontier. Two acks of one replica that touch the same word in
 consecutive cycles give exactly the result of applying them in order.
 
+While the unit is enabled, the port of an enabled replica holds
+``ackN_ready`` low in these cases and high otherwise:
+
+* While it holds a gap request, that is in the cycle after the request's
+  transfer and in every cycle in which the request waits for its lane cycle.
+  A lane takes a gap request only in the first cycle of every four-cycle
+  window of the log base, so the request waits in the other three. The
+  windows are counted from the second cycle after the edge that sets
+  ``ENABLE``.
+* While a request of the replica is parked, unless the replica offered a beat
+  other than a gap request in the cycle before and it was not taken. The port
+  then takes at most one ack every two cycles, and never a second gap
+  request.
+* After an ack that makes bitmap work (see `Quorum and commits`_), the port
+  takes one more beat and then holds ``ackN_ready`` low through the fourth
+  cycle after that ack's lane cycle, one cycle longer for each job of another
+  replica served ahead of it at the bitmap pipeline.
+
+For example, four selective acks offered right behind a gap request whose lane
+cycle follows its transfer are taken from the second cycle after the request,
+one per cycle if the request finds a free context and one every two cycles
+while it stays parked.
+
 Gap requests and catch-up
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -275,11 +306,11 @@ dropped. An ack of kind 10 or 11 sets ``ERR_STATUS.ACK_KIND`` and is dropped.
 
 An accepted request takes the lowest-numbered free catch-up context, reserved
 in the cycle of the grant. With every context busy, it is parked, one per
-replica, and the replica's later acks keep flowing. A second gap request
-from a replica that already has one parked waits in its port with
-``ackN_ready`` low, and so do the acks behind it, until the parked request is
-granted. Parked requests are granted round-robin by replica as contexts free up,
-and each holds the log base while it waits.
+replica, and the replica's later selective acks are still taken at the rate
+given in `Acks and frontiers`_. A second gap request from a replica that
+already has one parked waits in its port with ``ackN_ready`` low, and so do
+the acks behind it, until the parked request is granted. Parked requests are granted round-robin by
+replica as contexts free up, and each holds the log base while it waits.
 
 A context replays records F to F + N - 1 in sequence order on ``rtx_*``, two
 beats a record with ``rtx_last`` on the second and ``rtx_replica`` = r, with
@@ -301,37 +332,72 @@ per cycle, as commit beats on ``cmt_*``. NC never moves back. ``COMMIT_COUNT``
 counts released commits.
 
 If Q is 0 or above the number of enabled replicas, no commit is released,
-``STATUS.QUORUM_INVALID`` is 1, and ``ERR_STATUS.QUORUM_INVALID`` is set in the
-cycle in which the condition starts while the unit is enabled.
+``STATUS.QUORUM_INVALID`` is 1, and ``ERR_STATUS.QUORUM_INVALID`` is set as
+given in `Errors`_.
 
 Without contention, the commit of a record leaves at most 12 cycles after the
 ack that completes its quorum: the count runs from the cycle of the ack's
 transfer to the cycle in which the commit beat is first presented on
-``cmt_*``, with ``cmt_ready`` high and no older commit waiting. An ack that
-moves the frontier without touching stored bits takes 8 cycles. An ack that
-stores bits, or whose frontier lands in a word that holds stored bits, goes
-through the bitmap pipeline and takes 12. While its bitmap work is in flight,
-which lasts up to four cycles, the replica's ``ackN_ready`` may be low.
+``cmt_*``, with ``cmt_ready`` high and no older commit waiting. How long an
+ack takes depends on the word of f(r), which is valid once it has taken stored
+bits since the frontier entered it. With h the frontier that the ack reaches
+by itself:
+
+* If the word is invalid, or h lies beyond it, f(r) moves to h in the lane,
+  and the held bits above h are written by a store job.
+* If the word is valid and full, and the ack holds f(r), f(r) moves to the
+  start of the next block in the lane.
+* Otherwise, if the word is valid and the ack holds f(r) or bits above h, a
+  merge job moves f(r) through the bitmap pipeline.
+
+An ack that moves f(r) in the lane takes 8 cycles, and one that moves it by a
+merge job takes 12, plus one cycle for each job of another replica served
+ahead of it at the bitmap pipeline. Store and merge jobs are the ack's bitmap
+work. For example, with ``QUORUM`` 2 and replica 0 ahead, replica 1 at S with
+its word never written sends B = S + 1 with the bit of S + 3. f(1) moves to
+S + 1 in the lane, a store job writes S + 3, and the commit of S is first
+presented 8 cycles after the ack.
 
 Replica enable
 ~~~~~~~~~~~~~~
 
 Acks from a disabled replica are accepted (ready high) and dropped without
-error. Disabling replica r takes its frontier out of the quorum and the base at
-once, clears its stored bits, cancels its parked gap request and its pending
-bitmap work, and ends its contexts after the record in progress, whose two
-beats still leave. Enabling r while the unit runs sets f(r) to NC with every
+error. Disabling replica r takes its frontier out of the quorum (see
+`Registers`_) and the base, clears its stored bits, cancels its parked gap
+request and its pending bitmap work, and ends its contexts as a stop does (see
+`Stop and restart`_). Enabling r while the unit runs sets f(r) to NC with every
 word invalid, so r never counts for a record it has not acked after the
 enable.
 
 Stop and restart
 ~~~~~~~~~~~~~~~~
 
-Clearing ENABLE stops the unit at a record boundary: a record in progress at
-ingress completes, no further first beat or ack is accepted, every context ends
-after the record in progress, parked requests are dropped and no further commit
-is released. Beats already presented on ``rtx_*`` or ``cmt_*`` stay until
-accepted. Setting ENABLE again is a restart from ``START_SEQ``.
+Clearing ENABLE stops the unit at a record boundary. A record in progress at
+ingress can still complete, and no further first beat or ack is accepted.
+Parked requests are dropped. Every context ends after the record in progress,
+whose second beat is still read from the log. The records already read, that
+one among them, still leave whole on ``rtx_*``, at most three records in all
+including the one on ``rtx_*``. No further commit is released, but one commit
+may already have been released into the register behind a beat waiting on
+``cmt_*``. It leaves after that beat, also after a restart and ahead of the
+new run's commits, and ``COMMIT_SEQ`` and ``COMMIT_COUNT`` counted it when it
+was released. The same holds after a change of ``QUORUM`` or ``REPLICA_EN``.
+Beats already presented on ``rtx_*`` or ``cmt_*`` stay until accepted.
+Setting ENABLE again is a restart from ``START_SEQ``.
+
+For example, with ``cmt_ready`` low and a backlog of 50 commits, S is
+presented and waits, and S + 1 is released behind it. ENABLE is cleared, the
+unit is restarted from a new ``START_SEQ`` and then ``cmt_ready`` rises. S + 1
+is presented after S and before the new run's commits.
+
+The source must finish a record that it has started before ENABLE is set
+again, or abandon it. The beat count restarts at a first beat when ENABLE
+rises, so a second beat that arrives after the rise is taken as a first beat,
+and the count then stays out of step with a source that keeps to whole records
+until the next restart. With the first beat of a record taken before a stop
+and its second beat sent after the restart, no record that follows is
+accepted: ``RECORD_COUNT`` and ``NEXT_SEQ`` stand still, and ``FRAMING`` and
+``SEQ_GAP`` are set.
 
 Registers
 ---------
@@ -386,7 +452,41 @@ address not in the table is answered SLVERR, with read data 0. Address bits
 
 A read returns the values that the registers held just before the core edge
 that performs it. An update that the hardware makes at that same edge (a
-count, an error event, a frontier move) shows only in a later read.
+count, an error event, a frontier move) shows only in a later read. The
+table gives how soon a read shows an event: a read performed at edge t + k or
+later returns an event of cycle t.
+
+=============================== ============================================= ==========
+Register                        Event in cycle t                              k
+=============================== ============================================= ==========
+``NEXT_SEQ``                    first beat of an accepted record taken        2
+``RECORD_COUNT``                first beat of an accepted record taken        3
+``ERR_STATUS.FRAMING``,         beat taken                                    3
+``SEQ_GAP``
+``FRONTIER(r)``                 lane cycle of an ack that moves f(r) in the   1
+                                lane
+``FRONTIER(r)``                 lane cycle of an ack that moves f(r) by a     5, plus one for each job served ahead
+                                merge job
+``ERR_STATUS.ACK_AHEAD``,       lane cycle of the ack or gap request          2
+``GAP_INVALID``, ``ACK_KIND``
+``BASE``                        the lowest of its points moves at edge t (for 8, not before 5
+                                a frontier moved in the lane, the end of the
+                                ack's lane cycle)
+``COMMIT_SEQ``                  commit first presented on ``cmt_*``           0
+``COMMIT_COUNT``                commit first presented on ``cmt_*``           1
+``RTX_COUNT``                   second beat of a replayed record taken on     2
+                                ``rtx_*``
+``ERR_STATUS.QUORUM_INVALID``   a write of ``QUORUM``, or one that sets       3
+                                ``ENABLE``, starts the condition at edge t
+``ERR_STATUS.QUORUM_INVALID``   a write of ``REPLICA_EN`` starts it at edge t 4
+``STATUS.QUORUM_INVALID``       a write of ``QUORUM`` (``REPLICA_EN``)        2 (3)
+                                changes it at edge t
+=============================== ============================================= ==========
+
+``FRONTIER(r)`` is not defined while replica r is disabled. A context's bit in
+``CONTEXT_BUSY`` is set from its grant until it has read its last record from
+the log. The context is then free and out of the log base, while up to three
+records may still be on their way to ``rtx_*``.
 
 ``irq`` is the OR over the bits of ``ERR_STATUS`` AND ``IRQ_ENABLE``,
 registered on cfg_clk. It changes at the first cfg edge after the core edge
@@ -395,9 +495,11 @@ that changes either register, so one or two core cycles later.
 A snapshot holds the ``ptp_time`` value of a cycle between the write's address
 handshake and its response.
 
-A change of ``QUORUM`` or ``REPLICA_EN`` applies to commit decisions from a few
-cycles after the write takes effect. A commit released before stays
-released. Lowering ``QUORUM`` can release a burst of commits, one per cycle.
+A change of ``QUORUM`` applies to the commits released from the third core
+edge after the edge that performs the write, and a change of ``REPLICA_EN``
+from the fourth. A commit released at an edge is first presented on ``cmt_*``
+in the next cycle, or after the beat waiting there, and it stays released.
+Lowering ``QUORUM`` can release a burst of commits, one per cycle.
 
 Where requests meet
 -------------------
@@ -416,7 +518,8 @@ Live write and catch-up read on one log bank     The live write takes the bank. 
                                                  another bank or waits. It never delays ingress.
 Commit header read meeting a header write on     The write takes the bank. The commit engine reads
 one header bank                                  the other bank, which holds the next commit, into
-                                                 its two-entry buffer. One commit per cycle is kept.
+                                                 one of its eight header slots. One commit per
+                                                 cycle is kept.
 Acks from several replicas in one cycle          All are taken in that cycle.
 Acks of several replicas that complete the       Every frontier moves in that cycle. The record is
 quorum of one record in one cycle                released once.
@@ -435,9 +538,10 @@ Gap request while every context is busy          Parked, one per replica. A seco
 Gap requests of several replicas and one free    One grant per cycle, round-robin by replica from the
 context                                          one after the replica last granted.
 Change of QUORUM or REPLICA_EN with commits in   Released commits stay released. Later decisions
-flight                                           use the new value.
-Disable of a replica with its context replaying  The record in progress completes, then the
-                                                 context ends.
+flight                                           use the new value (see `Registers`_).
+Disable of a replica with its context replaying  The context ends after the record in progress,
+                                                 and the records already read leave whole, as
+                                                 after a stop.
 Ack whose base lies below the log base           Applied without error, for bits at or above the
                                                  frontier.
 Core reset while records, acks or gap requests   With ``core_rst_n`` low at edge t, every one of
@@ -464,7 +568,8 @@ ACK_AHEAD      a selective ack's base lies above L; the ack is ignored
 GAP_INVALID    a gap request with a count of 0 or above 512, or a first sequence
                outside [base, L)
 ACK_KIND       an ack of kind 10 or 11
-QUORUM_INVALID QUORUM is 0 or above the number of enabled replicas, while enabled
+QUORUM_INVALID QUORUM is 0 or above the number of enabled replicas: the condition
+               starts while enabled, or ENABLE rises while it holds
 ============== =====================================================================
 
 Scan

@@ -115,10 +115,18 @@ Register front end
 
 ``rlu_axil`` holds AW, W and AR as they arrive. A write whose AW or W is held
 goes ahead of a read. With both AW and W held, or with AR held and no part of
-a write, and no response waiting, it raises ``request`` for exactly one cfg
-cycle. ``rlu_regs`` performs the access at the first core edge after the cfg
-edge, unless its leaf is high there, and raises ``done`` for the rest of the
-cfg cycle.
+a write, and no response waiting, it starts the access for exactly one cfg
+cycle and raises ``request`` with it. ``rlu_regs`` performs the access at the
+first core edge after the cfg edge, unless its leaf is high there, and raises
+``done`` for the rest of the cfg cycle.
+
+Each held part also carries a live flag, which is set when the part is taken
+and cleared at every cfg edge that sees ``core_reset_ahead``. An access whose
+parts are not all live was held, whole or in part, while the core was in
+reset. It runs through its cfg cycle without ``request``, so it is answered
+SLVERR with read data 0 and nothing is performed. The same keeps a held access
+that the front end's flops make up at power-up from being performed after a
+core reset that comes first.
 
 ============ ========================================================
 Edge         Event
@@ -204,7 +212,8 @@ and -60 ps into the bitmap's flags).
 Register               Holds                                            Computed from
 ====================== ================================================ ====================================
 ``below_end``          one bit for every position of a block below      ``log_end_next[5:0]``
-                       L[5:0], the cut applied when ``end_block`` is set
+                       L[5:0], the cut applied when ``end_block`` is
+                       set
 ``log_end_offset``     L - base in 10 bits, for ``ahead`` and the gap   ``log_end_next[9:0]`` and
                        request's check and clip                         ``base_next[9:0]``
 ====================== ================================================ ====================================
@@ -319,13 +328,13 @@ Cycle Stage     Work
 A store writes its bits into an invalid word, and a merge writes back the
 merged word, so every write uses an all-ones mask. A merge that leaves the word
 writes it as well, which is harmless because the word is invalid from then on.
-The lane takes no further ack while its job is in flight, so ``ackN_ready``
-can be low for four cycles after the lane cycle. A replica therefore has one
-job at a time, and its next read comes at least three edges after its last
-write. An ack that goes through the bitmap pipeline moves its frontier four
-cycles later than a fast ack, so its commit leaves 12 cycles after the ack
-without contention, against 8 for a fast ack. Each job waiting ahead of it at
-the arbiter adds a cycle.
+The lane takes no further ack while its job is in flight, that is through the
+merge stage, four cycles after the lane cycle if the job is issued at once. A
+replica therefore has one job at a time, and its next read comes at least
+three edges after its last write. A merge moves its frontier four cycles later
+than the lane would, so its commit leaves 12 cycles after the ack without
+contention, against 8 for every other ack, a store included. Each job waiting
+ahead of it at the arbiter adds a cycle.
 
 Disabling a replica clears its job, its word flags and any of its jobs in the
 issue, read and data stages. ``lane_enabled`` follows ``REPLICA_EN`` one cycle
@@ -353,18 +362,28 @@ first sequence of a parked     the request is parked
 request
 first sequence of the grant    the grant register is valid
 in flight to catch-up
-read point of each context     the context is busy
+read point of each context     the context is busy and no stop or
+                               disable has ended it
 NC                             always
 ============================== =====================================
 
 A minimum tree over the 10-bit offsets takes three cycles, and the base moves
-in a fixed window of four cycles, at the end of the fourth. The base stands
+in a fixed window of four cycles, at the end of the fourth. The tree samples
+its points at the end of the first cycle of the window, and the base stands
 still during the window, so every offset in the tree is taken from the same
-base. A request that parks during the window is missing from its tree, so
-``gap_parking`` makes that update skip. Lanes park nothing in the last cycle
-of a window, when ``gap_window`` is low, because that update could not be
-skipped in time. The base thus lags its points by up to seven cycles, which
-only makes ingress stall a little early.
+base. Every valid gap request parks in its lane, also when a context is free,
+and is granted from there.
+
+Lanes park requests only in the first cycle of a window, which ``gap_window``
+tells them one cycle ahead, so a gap request at the port waits in the other
+three. A request parked in that cycle shows as parked only after the tree has
+sampled. In the next cycle ``gap_parking`` flags its lane, and the parked
+lanes' offsets, read from their parked registers, are compared in pairs as in
+the tree's first stage and registered in ``fresh_pair``. The three pairs join
+the four groups of the tree's last stage, so the base moves every fourth cycle
+whatever gap requests come, and the update itself stays one add. The base
+lags its points by four to seven cycles, which only makes ingress stall a
+little early.
 
 Commit engine
 ~~~~~~~~~~~~~
@@ -377,8 +396,17 @@ which lies in the other bank, and returns to the skipped one in the next cycle.
 The next commit leaves from its slot, or straight from ``header_read_data`` as
 it arrives, into the ``cmt_*`` output register, with a skid register beside it
 so that ``cmt_ready`` reaches no further than these two registers. The stamp
-is taken from ``ptp_time_sample`` when the output register loads. A change of
-the commit point shows on ``cmt_valid`` four cycles later.
+is taken from ``ptp_time_sample`` when the output register loads.
+
+A commit is released only while it lies below the commit point as it stands
+in that cycle and ``commit_open`` is set, because a header read under a higher
+point can wait in its slot after a change of ``QUORUM`` or ``REPLICA_EN`` has
+lowered the point. A rise of the commit point shows on ``cmt_valid`` four
+cycles later, and a fall stops releases from the next cycle. A commit released
+while a beat waits on ``cmt_*`` goes into the skid register, and nothing more
+is released until it has moved to the output register. Neither the stop nor
+the seed clears the skid register, so that commit still leaves after
+``ENABLE`` is cleared or set again.
 
 Catch-up
 ~~~~~~~~
@@ -389,12 +417,26 @@ registers. ``rlu_ack`` grants a parked request only while a context is free
 last cycle is still being loaded. The scheduler keeps to one context until the
 second beat of its record has been read. Otherwise it starts the next record
 of a context whose bank is free in the next cycle, round-robin from the context
-after the last one started. Reads are issued against five credits, the four
-entries of the retransmit queue and the ``rtx_*`` output register, counted
-from the read to the transfer on ``rtx_*``. That covers the five cycles from a
-read to the return of its credit, so the bus can carry a beat every cycle.
+after the last one started.
 
-The four queue entries are clock gated, and the entry at the tail is written
+Reads are issued against six credits, the five entries of the retransmit queue
+and the ``rtx_*`` output register, counted from the read to the transfer on
+``rtx_*``. A record is started only while two credits are free, so its second
+beat waits only for its bank, never for ``rtx_ready``, and is read within a
+few cycles, before a new run can write its slot. Five credits cover the five
+cycles from a read to the return of its credit, and the sixth keeps that rate
+although a record needs two credits to start, so the bus can carry a beat
+every cycle. The queue and the output register hold three records.
+
+A context ends after its last record. A context of a stopped unit or a
+disabled replica ends at once, or after its record in progress if one is half
+read. A stop or a disable seen in any cycle while the record is half read is
+kept in ``lock_stop``, so the context still ends after that record if
+``ENABLE`` or the replica is set again before its second beat is read. From
+the cycle after, the context no longer counts in the log base
+(``context_base``), while its second beat is still read from its own slot.
+
+The five queue entries are clock gated, and the entry at the tail is written
 on every arriving beat. On a bypass (empty queue, free output register) the
 beat goes straight to the output register and the entry it was written into
 stays invalid. This keeps ``rtx_ready`` out of the gate enables: each gate
@@ -423,13 +465,15 @@ Signal                 From, to                 Meaning
 ``merge_leave``,                                position or a move to the next block
 ``merge_position``
 ``gap_window``         quorum to ack            a request may park in this cycle
-``gap_parking``        ack to quorum            a request parked at the last edge
+``gap_parking``        ack to quorum            one bit per lane, a request parked at the last
+                                                edge
 ``parked_first``       ack to quorum            F[9:0] of each parked request
 ``grant_*``            ack to catch-up, quorum  parked request granted, count clipped at
                                                 acceptance
 ``context_free``,      catch-up to ack          at least one, at least two contexts free
 ``context_spare``
 ``context_point``      catch-up to quorum       read point[9:0] of each context
+``context_base``       catch-up to quorum       contexts whose read point counts in the base
 ``commit_point``,      quorum to commit         commit point[10:0] and whether commits may go
 ``commit_open``
 ``commit_seq``         commit to ack, quorum    NC

@@ -235,12 +235,13 @@ Decisions the specification must state
    frontier's word below the frontier belong to the older lap and are never
    read, because the frontier leaves the word, which clears it, before it
    reaches the newer lap.
-2. An ack's bits are masked against ``next`` in the cycle in which its lane
+2. An ack's bits are cut at the log end L in the cycle in which its lane
    takes it. Bits for sequences that reach the log later are dropped.
 3. An ack with B below the base still counts its bits at or above f. With
    B = base - 1 the block can contain the base itself.
-4. While a replica has a bitmap job in flight, its ``ackN_ready`` is low for
-   up to three cycles after the lane takes the ack.
+4. While a replica has a bitmap job in flight, its lane takes no further ack,
+   so its ``ackN_ready`` goes low once the port holds the next beat. The
+   Epinal-RLU interface (Acks and frontiers) gives for how long.
 5. Disabling a replica cancels its bitmap job wherever it is in the pipeline.
 6. A new gap request never overtakes a parked one. It takes a free context
    only when no request is parked, and is parked otherwise.
@@ -331,7 +332,8 @@ model. S is 2^48 - 320, a multiple of 64, so that the runs cross the wrap.
    replica at L, S + 201 must commit only once both hold it.
 6. **Back-to-back acks on one word.** Replica 1 misses S + 64 and S + 65,
    then sends in consecutive cycles B = S + 64 with bit 5 set and B = S + 64
-   with bit 6 set. ``ack1_ready`` goes low for three cycles after the first.
+   with bit 6 set. ``ack1_ready`` goes low while the first one's store job is
+   in flight.
    After the replay of S + 64 and S + 65 and an ack of B = S + 69 with no
    bits, f(1) must be S + 71.
 7. **Disable during a bitmap job.** Replica 5 sends a selective ack that
@@ -343,7 +345,7 @@ model. S is 2^48 - 320, a multiple of 64, so that the runs cross the wrap.
    (``ACK_AHEAD``, no effect).
 9. **Latency through the bitmap pipeline.** With every replica idle and
    ``QUORUM`` = 1, replica 0 holds a stored word and sends the ack that fills
-   its frontier. ``commit_latency_cycles`` must be 11, and 8 for a fast ack.
+   its frontier. ``commit_latency_cycles`` must be 12, and 8 for a fast ack.
 
 Not checked
 -----------

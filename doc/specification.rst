@@ -67,8 +67,8 @@ Unit              Contents
 ``rlu_bitmap``    masked bitmap writes and reads, word-valid and word-full
                   flags, frontier moves over stored bits
 ``rlu_quorum``    quorum-th highest frontier, commit point and log base
-``rlu_commit``    commit emission in sequence order, header reads into a
-                  two-entry buffer, time stamp, commit output register
+``rlu_commit``    commit emission in sequence order, header reads into
+                  eight slots, time stamp, commit output register
 ``rlu_catchup``   ``CATCHUP_CONTEXTS`` replay contexts, bank-aware scheduler,
                   retransmit output queue
 ``rlu_regs``      register file, counters, error status and interrupt cause
@@ -86,11 +86,12 @@ mask is latched once per record, on the first beat.
 
 Each replica has its own frontier lane in flops, so six acks that arrive in
 the same cycle are all taken in that cycle. An ack moves its replica's
-frontier by the rule in the Epinal-RLU interface. Only an ack that stores bits
-above its new frontier, or whose new frontier lands in a word that already
-holds stored bits, goes through the shared bitmap pipeline, where the six
-replicas are served round-robin. Every other ack goes straight from its lane
-to the quorum stages.
+frontier by the rule in the Epinal-RLU interface. An ack that stores bits
+above its new frontier, or that merges its bits with those stored in the
+frontier's word, gives a job to the shared bitmap pipeline, where the six
+replicas are served round-robin. Only a merge moves the frontier from the
+pipeline. Every other frontier move goes straight from the lane to the quorum
+stages.
 
 Bitmap words carry a valid flag and a full flag per replica in flops, 96 flops
 for six replicas of eight words. A word becomes invalid when the frontier
@@ -110,11 +111,11 @@ the previous base, so a value that has wrapped never looks like the lowest.
 ``CATCHUP_CONTEXTS`` (8 to 16) is the parameter that moves the size most,
 and the number of repairs in progress at once equals it. Trial synthesis (run
 R01) gave 50,891 cells at 8 contexts and 54,201 at 16, so it is set to 8, the
-value nearest the planned 47,000 cells. Each
-replica can park one gap request while every context is busy, so its acks keep
-flowing. A parked request holds the log base, is checked again when it gets a
-context, and reserves that context in the cycle of the grant. Two requests in
-consecutive cycles therefore can't both be granted one free context.
+value nearest the planned 47,000 cells. Each replica can park one gap request
+while every context is busy, so its selective acks are still taken. A parked
+request holds the log base, is checked again when it gets a context, and
+reserves that context in the cycle of the grant. Two requests in consecutive
+cycles therefore can't both be granted one free context.
 
 Memories
 --------
@@ -149,9 +150,9 @@ reads each bank in the two cycles right after the live write has left it.
 The header banks are written on each record's first beat. Commits N and N+1
 always sit in different header banks, so in every cycle at least one of the
 next two commits lies in a bank that isn't being written. The commit engine
-reads that one into its two-entry buffer and so releases one commit per cycle
-even under full live load. A commit backlog therefore drains at one per cycle
-while new records arrive at one per two.
+reads that one into its eight header slots and so releases one commit per
+cycle even under full live load. A commit backlog therefore drains at one per
+cycle while new records arrive at one per two.
 
 The bitmap register file sets bits with a masked write. We never rely on it to
 return data written in the same cycle, and the bitmap pipeline forwards its
@@ -522,10 +523,11 @@ Stage  Register                    Unit
 8      commit output register      ``rlu_commit``
 =====  ==========================  ===============
 
-Uncontended means an ack that moves the frontier without bits stored above
-it, so the limit covers the path above. An ack that goes through the bitmap
-pipeline adds its arbitration, write and read stages. How many cycles that
-adds is stated in the Epinal-RLU microarchitecture.
+This is the path of an ack that moves its frontier in the lane, and the
+Epinal-RLU interface (Quorum and commits) says which acks do. An ack whose
+frontier moves through the bitmap pipeline adds its issue, read, data and merge
+stages. How many cycles that adds is stated in the Epinal-RLU
+microarchitecture.
 
 Throughput
 ~~~~~~~~~~

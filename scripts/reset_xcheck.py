@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Four-state Icarus run of rlu from an all-X start: no unknown control output after reset
+# Four-state Icarus run of rlu from an all-X start in each reset order: no unknown control output after reset
 import argparse
 import re
 import sys
@@ -11,6 +11,7 @@ from gate_sim import ROOT, CheckError, cell_models, main_guard, run_logged, simu
 
 RESULT_LINE = re.compile(r"RESULT edges (\d+) unknown (\d+) errors (\d+) status (\S+)")
 MINIMUM_EDGES = 300
+ORDERS = ("both", "core_first", "cfg_first")
 
 
 def rtl_sources(cases):
@@ -30,11 +31,31 @@ def rtl_sources(cases):
     return sources + sorted((ROOT / "sim/models").glob("*.v")) + sorted((ROOT / "sim/cells").glob("*.v"))
 
 
+def run_order(order, work):
+    """Simulate one reset order and return (edges, unknown, errors, status)."""
+    started = time.time()
+    log = work / f"simulation_{order}.log"
+    output = run_logged(["vvp", "-n", str(work / "reset_xcheck.vvp"), f"+order={order}"], log, timeout=1200)
+
+    for line in output.splitlines():
+        if line.startswith(("XCHECK", "ERROR")):
+            print(f"{order}: {line}")
+    result = RESULT_LINE.search(output)
+    if not result or "RESULT end" not in output:
+        raise CheckError(f"the {order} simulation did not reach its end, see {log}")
+    edges, unknown, errors = (int(value) for value in result.groups()[:3])
+    print(f"{order}: {unknown} unknown control outputs, {errors} errors, {edges} core edges checked, "
+          f"STATUS 0x{result.group(4)}, {time.time() - started:.0f} s")
+    return edges, unknown, errors, result.group(4)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Four-state reset check of rlu")
     parser.add_argument("--netlist", type=Path, help="run on this gate-level netlist instead of the RTL")
     parser.add_argument("--case", type=Path, action="append", default=[],
                         help="RTL module to use in place of the one in rtl/ (repeatable)")
+    parser.add_argument("--order", choices=ORDERS,
+                        help="run this reset order only (default: every order)")
     parser.add_argument("--work", type=Path, default=ROOT / "build/reset_xcheck")
     args = parser.parse_args()
     started = time.time()
@@ -58,19 +79,21 @@ def main():
         command += [str(path) for path in rtl_sources(args.case)]
         view = "RTL"
     run_logged(command, args.work / "compile.log", timeout=600)
-    output = run_logged(["vvp", "-n", str(args.work / "reset_xcheck.vvp")], args.work / "simulation.log",
-                        timeout=1200)
 
-    for line in output.splitlines():
-        if line.startswith(("XCHECK", "ERROR")):
-            print(line)
-    result = RESULT_LINE.search(output)
-    if not result or "RESULT end" not in output:
-        raise CheckError(f"the simulation did not reach its end, see {args.work / 'simulation.log'}")
-    edges, unknown, errors = (int(value) for value in result.groups()[:3])
-    summary = f"{view}, {edges} core edges checked, STATUS 0x{result.group(4)}, {time.time() - started:.0f} s"
-    if unknown or errors or edges < MINIMUM_EDGES:
-        print(f"FAIL reset X check: {unknown} unknown control outputs, {errors} errors ({summary})")
+    # one build, one run per order
+    orders = [args.order] if args.order else list(ORDERS)
+    results = {order: run_order(order, args.work) for order in orders}
+
+    failed = [order for order, (edges, unknown, errors, _) in results.items()
+              if unknown or errors or edges < MINIMUM_EDGES]
+    unknown = sum(result[1] for result in results.values())
+    errors = sum(result[2] for result in results.values())
+    runs = ", ".join(f"{order} {edges} core edges STATUS 0x{status}"
+                     for order, (edges, _, _, status) in results.items())
+    summary = f"{view}, {runs}, {time.time() - started:.0f} s"
+    if failed:
+        print(f"FAIL reset X check: {unknown} unknown control outputs, {errors} errors in {' '.join(failed)} "
+              f"({summary})")
         return 1
     print(f"PASS reset X check: every control output known ({summary})")
     return 0

@@ -5,6 +5,7 @@ module reset_xcheck_tb;
   // minimum reset lengths of the interface
   localparam CORE_RESET_CYCLES = 16;
   localparam CFG_RESET_CYCLES = 8;
+  localparam RESET_GAP_CYCLES = 32;
   localparam IDLE_CYCLES = 200;
   localparam ENABLED_CYCLES = 100;
   localparam RESPONSE_TIMEOUT = 64;
@@ -27,8 +28,8 @@ module reset_xcheck_tb;
   end
 
   // idle inputs
-  reg         core_rst_n = 1'b0;
-  reg         cfg_rst_n = 1'b0;
+  reg         core_rst_n;
+  reg         cfg_rst_n;
   reg  [11:0] axil_awaddr = 12'd0;
   reg         axil_awvalid = 1'b0;
   reg  [31:0] axil_wdata = 32'd0;
@@ -304,20 +305,95 @@ module reset_xcheck_tb;
     end
   endtask
 
-  reg [31:0] status;
+  // Each reset is held for exactly its minimum and released between edges.
+  task core_reset;
+    begin
+      core_rst_n = 1'b0;
+      repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+    end
+  endtask
+
+  task cfg_reset;
+    begin
+      cfg_rst_n = 1'b0;
+      repeat (CFG_RESET_CYCLES) @(posedge cfg_clk);
+      @(negedge core_clk);
+      cfg_rst_n = 1'b1;
+    end
+  endtask
+
+  // register map and reset values
+  function mapped(input [11:0] address);
+    mapped = address <= 12'h074 || (address >= 12'h080 && address <= 12'h09C && address != 12'h08C);
+  endfunction
+
+  function [31:0] reset_value(input [11:0] address);
+    case (address)
+      12'h000: reset_value = 32'h524C5501;
+      12'h004: reset_value = 32'h02000608;
+      12'h018: reset_value = 32'h0000003F;
+      12'h01C: reset_value = 32'h00000004;
+      default: reset_value = 32'h00000000;
+    endcase
+  endfunction
+
+  reg [8*10-1:0] order;
+  reg [11:0]     address;
+  reg [31:0]     value;
+  reg [31:0]     status;
 
   initial begin
-    // each reset is held for exactly its minimum and released between edges
-    while (core_rst_n !== 1'b1 || cfg_rst_n !== 1'b1) begin
-      @(negedge core_clk);
-      if (cycle >= CORE_RESET_CYCLES)
-        core_rst_n = 1'b1;
-      if (cfg_cycle >= CFG_RESET_CYCLES)
+    if (!$value$plusargs("order=%s", order))
+      order = "both";
+
+    // Sequential orders hold the other reset high from time zero, so its logic starts from X and runs
+    // unknown while the first reset acts. The gap lets the first logic leave reset before the second
+    // reset is asserted.
+    case (order)
+      "both": begin
+        core_rst_n = 1'b0;
+        cfg_rst_n = 1'b0;
+        while (core_rst_n !== 1'b1 || cfg_rst_n !== 1'b1) begin
+          @(negedge core_clk);
+          if (cycle >= CORE_RESET_CYCLES)
+            core_rst_n = 1'b1;
+          if (cfg_cycle >= CFG_RESET_CYCLES)
+            cfg_rst_n = 1'b1;
+        end
+      end
+      "core_first": begin
         cfg_rst_n = 1'b1;
-    end
+        core_reset;
+        wait_core_cycles(RESET_GAP_CYCLES);
+        cfg_reset;
+      end
+      "cfg_first": begin
+        core_rst_n = 1'b1;
+        cfg_reset;
+        wait_core_cycles(RESET_GAP_CYCLES);
+        core_reset;
+      end
+      default: begin
+        $display("ERROR unknown reset order %0s", order);
+        $finish;
+      end
+    endcase
+    $display("ORDER %0s resets released at edge %0d", order, cycle);
     checking = 1'b1;
 
     wait_core_cycles(IDLE_CYCLES);
+
+    // every register at its reset value
+    for (address = 12'h000; address <= 12'h09C; address = address + 12'h004)
+      if (mapped(address)) begin
+        cfg_read(address, value);
+        if (^value !== 1'bx && value !== reset_value(address)) begin
+          $display("ERROR 0x%03h reads %h after reset, reset value %h", address, value, reset_value(address));
+          errors = errors + 1;
+        end
+      end
 
     // enable the unit and read the state back
     cfg_write(CTRL, 32'd1);
