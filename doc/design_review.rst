@@ -44,7 +44,7 @@ plan.
        cycles and a backlog of 100 is still 100 after 400 cycles.
      - Serious
      - Commits N and N+1 sit in different header banks. The engine reads
-       whichever lies in the bank not being written into a two-entry buffer
+       whichever lies in the bank not being written into one of eight header slots
        and releases one commit per cycle.
      - ``+test=backlog`` (a quorum replica held back 200 cycles, then the
        backlog drains under full live load)
