@@ -173,24 +173,35 @@ Runs
        context busy and requests from two replicas in consecutive cycles.
        Every context busy and every replica parked, each sending a store,
        a cumulative ack and a stale ack back to back. Contexts 1 to 7 in
-       turn holding the lowest read point, five below the others.
+       turn holding the lowest read point, five below the others. Then
+       6,500 cycles of full ingress in which replicas 0 and 1 in turn send a
+       valid one-record gap request just below L every four cycles, while
+       every eight cycles replicas 0 to 4 ack L and replica 5 acks L - 40.
      - ``CONTEXT_BUSY`` and ``GAP_PARKED`` at each step, the parked replica's
        acks still taken, its second request held with ``ack0_ready`` low,
        ingress stopped at exactly 512 above the parked request, every replay
        reading its own records, no deadlock, every parked replica's
        ``FRONTIER`` at its cumulative ack, ``BASE`` at the lowest read
-       point
+       point. Under the stream of gap requests, ``NEXT_SEQ`` minus ``BASE``
+       at most 60 at every read (44 to 47 are seen) and ``in_tready`` never
+       low, because requests that park must not hold the base still
      - D5, D11
    * - ``resets``
      - Both resets from a random start at random times, each reset alone
        and both together in mid-traffic at the minimum lengths, a restart at
        a start sequence 100,000 higher with acks left in flight and one
        200,000 lower, and each reset at each cycle of a register write and a
-       register read (16 core offsets, 8 cfg offsets)
+       register read (16 core offsets, 8 cfg offsets). With the unit running,
+       a write of ``IRQ_ENABLE`` whose W comes three cfg cycles after its AW
+       and a read of ``QUORUM`` whose AR is taken one cfg cycle behind the
+       AW, with a core reset 1 to 7 cycles after the AR. A write whose AW is
+       taken just before a core reset and whose W comes after it.
      - Idle ports, register reset values, an access in the first cycle after
        every reset, SLVERR for an access caught by a core reset and never an
        effect with it, a lost response only with a cfg reset, stale acks after
-       the restart taken by the rules
+       the restart taken by the rules. Every access that the front end held,
+       whole or in part, while the core was in reset answered SLVERR (the
+       read with data 0) and ``IRQ_ENABLE`` still 0 after it
      - D6, D7
    * - ``regs``
      - Every register after reset, byte strobes, reserved bits, writes to
@@ -211,18 +222,27 @@ Runs
        S = 2^48 - 320, which include the interface's worked example of the
        frontier rule, with an ack that waits at its port in L's block
        between numbers 5 and 6, then the frontier walk in 16 blocks, an ack
-       right behind a merge in 6 blocks and three sweeps of replicas enabled
-       with acks in flight (see below)
+       right behind a merge in 6 blocks, three sweeps of replicas enabled
+       with acks in flight and a walk across the block of L (see below)
      - As listed below
      - R1, protocol model
    * - ``config``
      - Nothing acked until the log is full, five replicas released while
        the sixth holds the base, the sixth disabled and enabled again while
        running, then ten changes of ``QUORUM`` and ``REPLICA_EN`` under
-       traffic with losses, with ``QUORUM`` 0 and 7 among them
+       traffic with losses, with ``QUORUM`` 0 and 7 among them. Then, four
+       times each, fifteen commits due with ``cmt_ready`` high 30% of the
+       time (replica 0 at NC + 15, the others at NC + 3) and the commit point
+       lowered 20 cycles after the acks, by writing ``QUORUM`` 2 or 0 at
+       ``QUORUM`` 1, or by disabling replica 1, the other holder of
+       NC + 15 at ``QUORUM`` 2.
      - Exactly 512 records taken, ``STATUS.LOG_FULL``, ingress resuming the
        moment the holding replica is disabled, ``live_mask`` on every record,
-       a replica enabled again starting at the next commit
+       a replica enabled again starting at the next commit. No commit at or
+       above NC + 3 (none at all for ``QUORUM`` 0) first presented later than
+       one cycle after the write's response, except the one commit that was
+       already released behind the beat waiting on ``cmt_*``, which must be
+       presented in the cycle after that beat is taken
      - D13, D14, R2
    * - ``errors``
      - Each ingress and ack error: ``in_tlast`` wrong on either beat, a
@@ -230,11 +250,21 @@ Runs
        513, at L and below the base, kinds 10 and 11, ``QUORUM`` 0, 7 and
        above the enabled count. An ack with B = L + 1 and then B = L from
        each replica. A W1C during a stream of errors. Acks from a disabled
-       replica. A stop in mid-traffic and a restart.
+       replica. A stop in mid-traffic and a restart. Then replays held on
+       ``rtx_ready`` and stopped: replicas 0 to 3 ask for 30 records each,
+       ``rtx_ready`` falls 30 or 31 cycles later, and 30 cycles after that
+       ``ENABLE`` is cleared, with a restart at S + 100,000 or at the old
+       ``NEXT_SEQ`` (with and without 500 records of the new run logged
+       before ``rtx_ready`` rises), or the four replicas are disabled and
+       enabled again.
      - The ``ERR_STATUS`` bit, ``irq`` with only that bit enabled and with
        every other bit enabled, W1C clearing it, the bit kept when cleared
        while events go on, the dropped record never sent, commits stopping
-       and resuming with the quorum
+       and resuming with the quorum. After the stop or the disable at most
+       three records of the stopped replays leave (those already read from
+       the log), each the next one owed to its replica and with the data it
+       was logged with, and ``BASE`` equals ``NEXT_SEQ`` in the new run once
+       its records are acked, so no old context holds it
      - D13, R3
 
 Every run also ends with a settling point and its register comparison.
@@ -391,6 +421,16 @@ replicas 4 and 5 with replica 5 as the control, whose B = X + 24 lies above
 NC = X + 20 by bit 3 of its position, while replica 4 acks X + 20. In all
 three sweeps the acks are applied from offset 6 on.
 
+Walk below the log end
+----------------------
+
+The ``model`` run ends with two walks across the block that holds L, with
+L = X + 63. From a cumulative ack of X every replica sends B = f with the
+bits of f and f + 1, so each ack moves f by two, and every ``FRONTIER`` is
+read after each step. A second walk does the same from X + 1 in the next
+block. Every bit from 2 to 61 thus passes the cut at L both as a held bit and
+as the missing one that must stop the frontier.
+
 Figures
 -------
 
@@ -422,20 +462,26 @@ be told from a margin that is too tight.
   ``QUORUM``, ``REPLICA_EN``, ``ENABLE`` and ``IRQ_ENABLE`` are both
   accepted, and acks of a replica whose enable is changing only bound its
   frontier.
-* When an old setting expires, up to four commits beyond the next one on
-  ``cmt_*`` may already have been released under it (header read, two-entry
-  buffer and output register). The same holds after ``ENABLE`` is cleared.
+* When an old setting expires, the model still accepts up to four commits
+  beyond the next one on ``cmt_*`` as released under it, and the same after
+  ``ENABLE`` is cleared. The interface allows one, the commit in the register
+  behind a waiting beat, and the config run's lowered commit point test holds
+  the design to that.
 * An error event may take 8 cycles to show in ``ERR_STATUS``. A quorum error
   raised by a register write is dated at the write's response.
 * A unit enabled with an invalid quorum may or may not set
-  ``ERR_STATUS.QUORUM_INVALID``, since the condition did not start while it
-  was enabled.
+  ``ERR_STATUS.QUORUM_INVALID`` in the model. The interface sets the bit when
+  ``ENABLE`` rises with an invalid quorum, and no run checks that case.
 * Kinds 10 and 11 from a disabled replica may or may not set
   ``ERR_STATUS.ACK_KIND``. Every other ack beat of a disabled replica is
   dropped without error.
 * A gap request whose first sequence lies between the bench's bounds on the
   base, or between its bounds on L, may be accepted or refused, and its
   replay may be cut short. The tests keep their requests clear of both.
+* A request whose replica is disabled may still get the records that were
+  already read from the log when the disable acted. A record that both such
+  a request and a later request of the same replica wait for is counted for
+  the later one.
 * The core side is taken to be in reset from 8 cycles after
   ``core_rst_n`` falls, and the cfg side from 8 cycles after ``cfg_rst_n``
   falls. Before that, outputs are not judged.
@@ -677,6 +723,33 @@ Survivors                   2, 5, 9, 29 and 90         2 and 90
 All twelve runs             155,176 cycles             160,632 cycles
 =========================== ========================== ==========================
 
+The RTL mends of the log base under gap requests, the commit release at a
+lowered commit point, the stop of a half-read record and the accesses held
+across a core reset brought one new mutant into the draw. With the tests of
+those mends in the ``gaps``, ``config``, ``errors`` and ``resets`` runs, the
+draw caught 28 of 30 over all modules and 19 of 20 in control logic, with
+three proved equivalent. Survivors 2 and 90 are the two in the table above.
+Survivor 27 inverts bit 55 of lane 4's ``port_bits`` where an ack's bits are
+cut at L, so it shows only in an ack from replica 4 whose block is L's block
+and whose position 55 lies below L. No run sent such an ack, so the ``model``
+run now ends with the walk below the log end, which fails on the mutant with
+``FRONTIER(4) 6456, expected 6455``.
+
+=========================== ========================== ==========================
+Figure                      Before the walk            With the walk
+=========================== ========================== ==========================
+All modules caught          28 of 30 (93.3 %)          29 of 30 (96.7 %)
+Control logic caught        19 of 20 (95 %),           19 of 20 (95 %),
+                            3 equivalent               3 equivalent
+Survivors                   2, 27 and 90               2 and 90
+``model`` run               52,097 cycles              61,717 cycles
+All twelve runs             200,904 cycles             210,524 cycles
+=========================== ========================== ==========================
+
+Coverage then reaches 100 % of lines (674 of 674) and 99.7 % of branches
+(324 of 325), and the twelve runs take 1.7 s together (Verilator's wall
+time), against the limit of 40 s.
+
 Earlier draws left other survivors, and each check written for them was seen
 to fail on its mutant:
 
@@ -713,7 +786,10 @@ Check                                What it runs                               
                                      high, both clocks at 100 MHz                scan inputs at position 500 of chains 0
                                                                                  and 2 exchanged
 ``scripts/reset_xcheck.py``          Icarus, four-state, on the RTL and on the   ``reset_xcheck_cmt_valid_unreset.v``:
-                                     final netlist                               ``cmt_valid`` left out of the reset
+                                     final netlist, in each order of the resets  ``cmt_valid`` left out of the reset;
+                                                                                 ``reset_xcheck_axil_held_access.v``:
+                                                                                 a held access performed after a core
+                                                                                 reset
 ``scripts/check_floorplan.tcl``      utilization of the L, SLVT share, pin       ``floorplan_moved_macro.tcl`` and
                                      sides, macros, keep-outs, chains, layers    ``floorplan_slvt_heavy.tcl``
 ``scripts/rc_correlation.py``        wire delay after global route against the   ``rc_doubled_upper_resistance.tcl``:
@@ -741,9 +817,27 @@ clock gate model, because Icarus takes one module of a name, and the
 regular-threshold model of every cell, since the kit ships no others and the
 functions are equal.
 
-The reset check starts every register and memory at X, holds every valid and
-ready input low, and holds ``core_rst_n`` for 16 core cycles and ``cfg_rst_n``
-for 8 cfg cycles, the minimum lengths. For 200 core cycles, then through a
+The reset check starts every register and memory at X and holds every valid
+and ready input low. Each reset is held for its minimum length (16 core cycles
+for ``core_rst_n``, 8 cfg cycles for ``cfg_rst_n``), and the power-up is run
+in each of the orders that the interface allows:
+
+============== ===============================================================
+Order          Resets
+============== ===============================================================
+``both``       both low from time zero, each released after its minimum
+``core_first`` ``core_rst_n`` low from time zero while ``cfg_rst_n`` is high,
+               then ``cfg_rst_n`` low from 32 core cycles after ``core_rst_n``
+               rises
+``cfg_first``  the same with the two resets exchanged
+============== ===============================================================
+
+In the two sequential orders the logic behind the second reset starts from X
+and runs unknown while the first reset acts, and the gap lets the first logic
+leave reset before the second reset comes. The script builds the simulation
+once and runs every order, and it fails if any order fails (``--order`` runs
+one of them). Once both resets are released, for 200 core cycles, then through
+a read of every register in the map, which must return its reset value, a
 write of ``CTRL.ENABLE`` and a read of ``STATUS``, and for 100 cycles after
 them, every control output must be 0 or 1 just before each ``core_clk`` edge:
 ``in_tready``, ``live_valid``, ``live_last``, ``rtx_valid``, ``rtx_last``,
@@ -754,6 +848,16 @@ data) may stay X while their valid is low. It found ``rtx_last`` unknown at
 every edge, because it sat in the gated output register of ``rlu_catchup``
 without a reset. It is now reset. The check uses idle inputs only and does not
 try random traffic or resets longer than the minimum.
+
+Note that the RTL run takes an unknown ``if`` condition as false, so it misses
+an unknown that only the gates carry, and the netlist run is the one that
+counts for the front end. A held access that the front end's power-up state
+makes up must never reach the register file in the ``core_first`` order. The
+bad case ``reset_xcheck_axil_held_access.v`` is the front end that performed
+such an access after a core reset, with its request written as an expression
+so that the RTL run carries the unknown. It fails in ``core_first`` with
+``in_tready`` and ``cmt_valid`` unknown and the register reads unknown, and
+passes in the other two orders (``make check-cases``).
 
 The lane equivalence proof (``make lane-equiv``) was written when the lane's
 compares of B moved a cycle ahead. The script takes the lane of c081d0c from

@@ -52,8 +52,8 @@ package rlu_ref_pkg;
   // including commits decided under the old value that are still in flight.
   localparam int SETTLE_CYCLES = 32;
 
-  // Commits that may already be released inside the unit when a setting
-  // expires (header read, two-entry buffer and output register).
+  // Commits accepted as released under a setting after it expires. The unit
+  // releases at most one, into the register behind a waiting beat.
   localparam int RELEASED_SLACK = 4;
 
   // Cycles an error event may take to reach ERR_STATUS.
@@ -116,6 +116,7 @@ package rlu_ref_pkg;
     longint count_high;    // records that may come
     longint received;
     bit     may_cancel;
+    bit     orphaned;      // its replica was disabled since
     longint issued;
   } request_t;
 
@@ -538,8 +539,10 @@ package rlu_ref_pkg;
           for (int w = 0; w < WORDS; w++)
             word_valid[r][w] = 0;
           foreach (requests[i])
-            if (requests[i].replica == r)
+            if (requests[i].replica == r) begin
               requests[i].may_cancel = 1;
+              requests[i].orphaned = 1;
+            end
         end
 
       // enabled replicas start at NC while running
@@ -811,7 +814,7 @@ package rlu_ref_pkg;
       if (high > count)
         high = count;
       requests.push_back('{replica: r, first: first, count_low: certain ? low : 0,
-                           count_high: high, received: 0, may_cancel: !certain, issued: now});
+                           count_high: high, received: 0, may_cancel: !certain, orphaned: 0, issued: now});
     endfunction
 
     // a whole record left on rtx_*
@@ -827,11 +830,13 @@ package rlu_ref_pkg;
         return $sformatf("replay of sequence %0d: first beat differs from the record", seq);
       if (beat1[seq] !== data1)
         return $sformatf("replay of sequence %0d: second beat differs from the record", seq);
+      // An orphaned request gets only the records already read when its replica was disabled, so a
+      // live request of the replica that waits for the same record takes it.
       chosen = -1;
       foreach (requests[i])
-        if (chosen < 0 && requests[i].replica == r &&
-            requests[i].received < requests[i].count_high &&
-            seq_add(requests[i].first, requests[i].received) == seq)
+        if (requests[i].replica == r && requests[i].received < requests[i].count_high &&
+            seq_add(requests[i].first, requests[i].received) == seq &&
+            (chosen < 0 || (requests[chosen].orphaned && !requests[i].orphaned)))
           chosen = i;
       if (chosen < 0)
         return $sformatf("replay of sequence %0d to replica %0d, which no request asks for next", seq, r);

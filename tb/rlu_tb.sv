@@ -193,15 +193,23 @@ module rlu_tb;
   logic [255:0]  rtx_first_beat;
   logic [2:0]    rtx_first_replica;
   bit            rtx_pending;
+  bit            rtx_capture;         // whole records go to rtx_captured, not to the model
   logic [255:0]  rtx_held_data;
   logic          rtx_held_last;
   logic [2:0]    rtx_held_replica;
   longint        rtx_beats;
   longint        rtx_records;
+  typedef struct {
+    logic [2:0]   replica;
+    logic [255:0] first;
+    logic [255:0] second;
+  } rtx_record_t;
+  rtx_record_t   rtx_captured[$];
   bit            cmt_pending;
   logic [127:0]  cmt_held_data;
   longint        cmt_presented;
   longint        commit_seen_cycle [seq_t];
+  longint        commit_taken_cycle [seq_t];
   longint        ack_transfer_cycle [REPLICAS];
   longint        accepted_records;
   longint        in_ready_low_cycles;
@@ -341,6 +349,7 @@ module rlu_tb;
     rtx_first_beat = 0;
     rtx_first_replica = 0;
     rtx_pending = 0;
+    rtx_capture = 0;
     rtx_held_data = 0;
     rtx_held_last = 0;
     rtx_held_replica = 0;
@@ -622,11 +631,15 @@ module rlu_tb;
           fail("rtx_last low on the second beat of a record");
         if (rtx_replica !== rtx_first_replica)
           fail("rtx_replica changed inside a record");
-        message = model.replay(int'(rtx_replica), rtx_first_beat, rtx_data);
-        if (message != "")
-          fail(message);
+        if (rtx_capture) begin
+          rtx_captured.push_back('{replica: rtx_replica, first: rtx_first_beat, second: rtx_data});
+        end else begin
+          message = model.replay(int'(rtx_replica), rtx_first_beat, rtx_data);
+          if (message != "")
+            fail(message);
+          replicas[rtx_replica].receive(rtx_first_beat[47:0], 0);
+        end
         rtx_records++;
-        replicas[rtx_replica].receive(rtx_first_beat[47:0], 0);
         rtx_second = 0;
       end
     end
@@ -662,6 +675,8 @@ module rlu_tb;
         note($sformatf("commit %0d", cmt_data[111:64]));
       cmt_presented++;
     end
+    if (cmt_valid === 1'b1 && cmt_ready)
+      commit_taken_cycle[cmt_data[111:64]] = cycle;
     cmt_pending = cmt_valid === 1'b1 && !cmt_ready;
     cmt_held_data = cmt_data;
   endtask

@@ -820,6 +820,114 @@
       wait_cycles(500);
       source_percent = 100;
       settle("after restart");
+
+      for (int variant = 0; variant < 4; variant++)
+        for (int lag = 30; lag < 32; lag++)
+          replays_across_stop(variant, lag);
+    endtask
+
+    // Replays across a stop. Replicas 0 to 3 ack S + 10 + 40r and ask for the
+    // 30 records from there. rtx_ready falls 30 or 31 cycles later, so that
+    // the replays stop on either beat of a record, and 30 cycles after that
+    // ENABLE is cleared or the four replicas are disabled. Only the records
+    // already read from the log may leave after that, whole and with the data
+    // they were logged with.
+    localparam int STOP_READ_AHEAD = 3;
+
+    task replays_across_stop(int variant, int lag);
+      string names[4] = '{"restart at S + 100000", "restart at S + 100000 with 500 records",
+                          "restart at NEXT_SEQ with 500 records", "replicas disabled and enabled"};
+      string what;
+      seq_t start;
+      seq_t value;
+      logic [255:0] logged_first [seq_t];
+      logic [255:0] logged_second [seq_t];
+      seq_t expected [4];
+
+      what = $sformatf("replays across a stop, %s, rtx_ready low after %0d cycles", names[variant], lag);
+      stop_unit();
+      start = random_start();
+      start_unit(start, 6'h3F, variant == 3 ? 2 : 4);
+      replicas_manual();
+      send_records(200);
+      for (int r = 0; r < REPLICAS; r++)
+        send_ack(r, r < 4 ? start + 48'(10 + 40 * r) : model.next_seq);
+      scripts_drain();
+      wait_cycles(40);
+      for (int k = 0; k < 160; k++) begin
+        logged_first[start + 48'(k)] = model.beat0[start + 48'(k)];
+        logged_second[start + 48'(k)] = model.beat1[start + 48'(k)];
+      end
+
+      for (int r = 0; r < 4; r++)
+        send_gap(r, start + 48'(10 + 40 * r), 30);
+      scripts_drain();
+      wait_cycles(lag);
+      rtx_percent = 0;
+      wait_cycles(1);
+      rtx_captured.delete();
+      rtx_capture = 1;
+      // next record owed to each replica
+      for (int r = 0; r < 4; r++) begin
+        expected[r] = start + 48'(10 + 40 * r + 30);
+        foreach (model.requests[i])
+          if (model.requests[i].replica == r)
+            expected[r] = model.requests[i].first + 48'(model.requests[i].received);
+      end
+      wait_cycles(30);
+
+      if (variant == 3)
+        set_replicas(6'h30);
+      else
+        write_register(REG_CTRL, 32'h0);
+      wait_cycles(60);
+      if (variant == 3) begin
+        set_replicas(6'h3F);
+      end else begin
+        seq_t restart;
+        restart = variant == 2 ? model.next_seq : start + 48'd100000;
+        write_register(REG_START_LO, restart[31:0]);
+        write_register(REG_START_HI, {16'b0, restart[47:32]});
+        write_register(REG_CTRL, 32'h1);
+      end
+      wait_cycles(40);
+
+      // the new run must not wait on an old context
+      if (variant == 1 || variant == 2) begin
+        replicas_clean();
+        send_records(500);
+        wait_cycles(100);
+        read_seq(REG_BASE_LO, value);
+        if (value != model.next_seq)
+          fail($sformatf("%s: BASE is NEXT_SEQ - %0d with every record of the new run acked",
+                         what, sdiff(model.next_seq, value)));
+      end
+
+      rtx_percent = 100;
+      wait_cycles(400);
+      rtx_capture = 0;
+      note($sformatf("%s: %0d records left after the stop", what, rtx_captured.size()));
+      foreach (rtx_captured[i]) begin
+        int r;
+        seq_t seq;
+        r = int'(rtx_captured[i].replica);
+        seq = rtx_captured[i].first[47:0];
+        if (r > 3)
+          fail($sformatf("%s: record S + %0d replayed to replica %0d, which asked for none", what,
+                         sdiff(seq, start), r));
+        if (seq != expected[r])
+          fail($sformatf("%s: record S + %0d replayed to replica %0d after the stop, expected S + %0d", what,
+                         sdiff(seq, start), r, sdiff(expected[r], start)));
+        if (rtx_captured[i].first !== logged_first[seq] || rtx_captured[i].second !== logged_second[seq])
+          fail($sformatf("%s: record S + %0d replayed after the stop with other data than it was logged with",
+                         what, sdiff(seq, start)));
+        expected[r] = expected[r] + 48'd1;
+        model.rtx_count++;
+      end
+      if (rtx_captured.size() > STOP_READ_AHEAD)
+        fail($sformatf("%s: %0d records of the stopped replays left, at most %0d were read before the stop",
+                       what, rtx_captured.size(), STOP_READ_AHEAD));
+      settle({what, ", after"});
     endtask
 
     // Log full, and settings changed while running
@@ -897,6 +1005,85 @@
       set_quorum(4);
       source_hold = 0;
       settle("config");
+
+      // a lowered commit point, three ways, each from a fresh backlog
+      stop_unit();
+      start = random_start();
+      start_unit(start, 6'h3F, 4);
+      replicas_clean();
+      send_records(400);
+      settle("before lowered commit points");
+      for (int round = 0; round < 4; round++)
+        for (int variant = 0; variant < 3; variant++)
+          lowered_commit_point(variant);
+      settle("after lowered commit points");
+    endtask
+
+    // Fifteen commits due with cmt_ready high 30% of the time, and the commit
+    // point lowered to NC + 3 (or closed) twenty cycles after the acks. The
+    // point falls by the write's response, or one cycle after it for
+    // REPLICA_EN, whose write passes the lane's enable register. After that
+    // only the commit that the engine had already released behind the waiting
+    // beat may follow, in the cycle after that beat is taken.
+    localparam int COMMIT_STOP_CYCLES = 1;
+
+    task lowered_commit_point(int variant);
+      string names[3] = '{"QUORUM 2", "QUORUM 0", "replica 1 disabled"};
+      seq_t next_commit;
+      seq_t floor;
+      result_t result;
+      longint acked;
+      longint stop;
+      longint last;
+
+      replicas_manual();
+      set_quorum(variant == 2 ? 2 : 1);
+      wait_cycles(40);
+      next_commit = model.commit_next;
+      send_records(20);
+      cmt_percent = 30;
+      for (int r = 0; r < REPLICAS; r++)
+        send_ack(r, (r == 0 || (r == 1 && variant == 2)) ? next_commit + 48'd15 : next_commit + 48'd3);
+      scripts_drain();
+      acked = ack_transfer_cycle[0];
+      while (cycle < acked + 20)
+        @(negedge core_clk);
+      case (variant)
+        0: reg_access(1, REG_QUORUM, 32'h2, 4'hF, 0, 0, result);
+        1: reg_access(1, REG_QUORUM, 32'h0, 4'hF, 0, 0, result);
+        default: reg_access(1, REG_REPLICA_EN, 32'h3D, 4'hF, 0, 0, result);
+      endcase
+      if (result.lost || result.response != 2'b00)
+        fail($sformatf("lowered commit point, %s: write answered %b", names[variant], result.response));
+      wait_cycles(300);
+
+      floor = variant == 1 ? next_commit : next_commit + 48'd3;
+      stop = result.closed + COMMIT_STOP_CYCLES;
+      last = -1;
+      for (seq_t s = next_commit; s != next_commit + 48'd15; s++) begin
+        bit behind_waiting;
+        if (!commit_seen_cycle.exists(s))
+          continue;
+        last = s - next_commit;
+        if (sdiff(s, floor) < 0 || commit_seen_cycle[s] <= stop)
+          continue;
+        behind_waiting = commit_seen_cycle.exists(s - 1) && commit_seen_cycle[s - 1] <= stop &&
+                         commit_taken_cycle.exists(s - 1) && commit_taken_cycle[s - 1] == commit_seen_cycle[s] - 1;
+        if (!behind_waiting)
+          fail($sformatf("lowered commit point, %s: commit of NC + %0d presented %0d cycles after the write's response",
+                         names[variant], s - next_commit, commit_seen_cycle[s] - result.closed));
+      end
+      note($sformatf("lowered commit point, %s: commits up to NC + %0d", names[variant], last));
+
+      cmt_percent = 100;
+      if (variant == 2)
+        set_replicas(6'h3F);
+      set_quorum(4);
+      wait_cycles(40);
+      for (int r = 0; r < REPLICAS; r++)
+        send_ack(r, model.next_seq);
+      scripts_drain();
+      wait_commit(model.next_seq - 48'd1, 400, $sformatf("lowered commit point, %s", names[variant]));
     endtask
 
     // D5: two gap-request sequences with two free contexts
@@ -1146,6 +1333,88 @@
       parked_acks();
       base_points();
       settle("gaps");
+
+      base_under_gap_requests();
+    endtask
+
+    // Full ingress while replicas 0 and 1 in turn send a valid one-record gap
+    // request every four cycles, just below L. Every eight cycles replicas 0
+    // to 4 ack L and replica 5 acks L - 40, so the base must follow replica 5
+    // and ingress must never wait. The spread allows for the ack period and
+    // the base's update lag, and 44 to 47 are seen.
+    localparam int GAP_FLOOD_CYCLES = 6500;
+    localparam int GAP_FLOOD_SPREAD = 60;
+
+    task base_under_gap_requests();
+      seq_t start;
+      longint low_before;
+      longint widest;
+      int requests;
+      int reads;
+      bit flooding;
+
+      stop_unit();
+      start = random_start();
+      start_unit(start, 6'h3F, 4);
+      replicas_manual();
+      rtx_percent = 100;
+      cmt_percent = 100;
+      source_hold = 1;
+      source_active = 1;
+      while (sdiff(model.log_end_low, start + 48'd64) < 0)
+        @(negedge core_clk);
+
+      low_before = in_ready_low_cycles;
+      widest = 0;
+      requests = 0;
+      reads = 0;
+      flooding = 1;
+      fork
+        begin
+          for (int step = 0; step < GAP_FLOOD_CYCLES; step++) begin
+            seq_t log_end;
+            log_end = model.log_end_low;
+            if (step % 8 == 0) begin
+              for (int r = 0; r < 5; r++)
+                send_ack(r, log_end);
+              send_ack(5, log_end - 48'd40);
+            end
+            if (step % 4 == 0) begin
+              send_gap(requests % 2, log_end - 48'(1 + requests % 20), 1);
+              requests++;
+            end
+            @(negedge core_clk);
+          end
+          flooding = 0;
+        end
+        begin
+          // the first acks take the base off START_SEQ
+          wait_cycles(64);
+          while (flooding) begin
+            bit [31:0] base_low;
+            seq_t next_before;
+            longint spread;
+            next_before = model.next_seq;
+            read_register(REG_BASE_LO, base_low);
+            spread = longint'(next_before[31:0] - base_low);
+            if (spread > widest)
+              widest = spread;
+            if (spread > GAP_FLOOD_SPREAD)
+              fail($sformatf("gap request every 4 cycles: NEXT_SEQ - BASE is %0d with replica 5 at L - 40",
+                             spread));
+            reads++;
+            wait_cycles(50);
+          end
+        end
+      join
+      note($sformatf("gap request every 4 cycles: %0d requests, NEXT_SEQ - BASE at most %0d over %0d reads, in_tready low %0d cycles",
+                     requests, widest, reads, in_ready_low_cycles - low_before));
+      if (in_ready_low_cycles != low_before)
+        fail($sformatf("gap request every 4 cycles: in_tready low for %0d cycles",
+                       in_ready_low_cycles - low_before));
+      source_hold = 0;
+      scripts_drain();
+      settle("gap request every 4 cycles");
     endtask
 
 
@@ -1371,6 +1640,89 @@
       source_active = 1;
       wait_cycles(600);
       settle("resets");
+
+      for (int delay = 1; delay <= 7; delay++)
+        read_across_core_reset(delay);
+      write_across_core_reset();
+      start = random_start();
+      start_unit(start, 6'h3F, 4);
+      replicas_mix(2);
+      source_active = 1;
+      wait_cycles(600);
+      settle("after accesses across a core reset");
+    endtask
+
+    // A write whose W comes three cfg cycles after its AW, and a read whose
+    // AR is taken one cfg cycle behind the AW, with core_rst_n falling 1 to 7
+    // cycles after the AR. Neither is performed before the reset acts (the
+    // write is from 8 cycles on), so both must be answered SLVERR.
+    task read_across_core_reset(int delay);
+      result_t written;
+      result_t read;
+      bit [31:0] value;
+      string what;
+      int first;
+
+      what = $sformatf("core reset %0d cycles after a read's AR", delay);
+      if (!model.running) begin
+        start_unit(random_start(), 6'h3F, 4);
+        replicas_mix(2);
+      end
+      source_active = 1;
+      wait_cycles(200);
+      wait_cfg_phase();
+      first = access_count + 1;
+      fork
+        reg_access(1, REG_IRQ_ENABLE, 32'h15, 4'hF, 1, 3, written);
+        begin
+          wait_cycles(2);
+          reg_access(0, REG_QUORUM, 0, 0, 0, 0, read);
+        end
+        begin
+          while (!results.exists(first + 1) || results[first + 1].address_taken < 0)
+            @(negedge core_clk);
+          repeat (delay) @(negedge core_clk);
+          core_rst_n = 0;
+          repeat (16) @(negedge core_clk);
+          core_rst_n = 1;
+        end
+      join
+      note($sformatf("%s: write answered %b, read answered %b with %h", what, written.response,
+                     read.response, read.data));
+      if (read.response != 2'b10 || read.data != 0)
+        fail($sformatf("%s: read answered %b with %h, held across the reset", what, read.response, read.data));
+      if (written.response != 2'b10)
+        fail($sformatf("%s: write answered %b, held across the reset", what, written.response));
+      read_register(REG_IRQ_ENABLE, value);
+      if (value != 0)
+        fail($sformatf("%s: IRQ_ENABLE %h after a write answered SLVERR", what, value));
+    endtask
+
+    // AW taken just before a core reset, W once the core runs again
+    task write_across_core_reset();
+      result_t written;
+      bit [31:0] value;
+      int first;
+
+      wait_cfg_phase();
+      first = access_count + 1;
+      fork
+        reg_access(1, REG_IRQ_ENABLE, 32'h2A, 4'hF, 1, 24, written);
+        begin
+          while (!results.exists(first) || results[first].address_taken < 0)
+            @(negedge core_clk);
+          repeat (2) @(negedge core_clk);
+          core_rst_n = 0;
+          repeat (16) @(negedge core_clk);
+          core_rst_n = 1;
+        end
+      join
+      note($sformatf("write with a core reset between AW and W: answered %b", written.response));
+      if (written.response != 2'b10)
+        fail($sformatf("write with a core reset between AW and W answered %b", written.response));
+      read_register(REG_IRQ_ENABLE, value);
+      if (value != 0)
+        fail($sformatf("write with a core reset between AW and W: IRQ_ENABLE reads %h", value));
     endtask
 
     // D2 and the second review's cases
@@ -1813,6 +2165,7 @@
 
       // the control's B at x + 24, whose highest bit apart from NC's is bit 3
       enable_sweep(6'b110000, 5, 24);
+      walk_below_log_end();
       set_quorum(4);
       settle("model");
     endtask
@@ -1940,6 +2293,30 @@
       scripts_drain();
       wait_cycles(30);
       expect_frontiers(far, what);
+    endtask
+
+    // Every replica walks its frontier two positions an ack across the block
+    // of L = X + 63, each ack with B = f and the bits of f and f + 1, from
+    // position 0 and then from position 1 of the next block. Every bit passes
+    // the cut at L, which must keep each one below L as it was sent.
+    task walk_below_log_end();
+      seq_t x;
+      replicas_manual();
+      x = {model.next_seq[47:6], 6'b0} + 48'd64;
+      for (int low = 0; low < 2; low++) begin
+        fill_to(x + 48'd63);
+        all_ack(x + 48'(low));
+        wait_cycles(20);
+        for (int f = low; f < 61; f += 2) begin
+          send_all(x + 48'(f), block_bits(f, f + 1));
+          scripts_drain();
+          wait_cycles(20);
+          expect_frontiers(x + 48'(f + 2), $sformatf("walk in the block of L = %0d", x + 48'd63));
+        end
+        all_ack(x + 48'd63);
+        x = x + 48'd64;
+      end
+      wait_cycles(20);
     endtask
 
     task kept_ack_words();
