@@ -14,7 +14,7 @@ RTL := rtl/*.v design.json
 PNR := build/pnr
 
 .PHONY: tech synth floorplan pdn pdn-check ir-floorplan gpl place cts-tree clock-report cts-setup cts grt-setup grt route eco eco-report eco-reroute final views picture check-floorplan check-tech \
-        check-routed scan-shift reset-xcheck rc-correlation wns-correlation check-cases check-cases-routed \
+        check-routed scan-shift reset-xcheck rc-correlation wns-correlation check-cases check-cases-routed eco-hold \
         bench function early model lane-equiv ingress-equiv ci signoff clean check-views-case
 
 # technology set-up from the installed kit
@@ -121,9 +121,14 @@ eco-reroute: eco
 	$(STAGE) eco-hold $(PNR)/5_4_eco_routed.odb "$(PNR)/5_4_eco_setup.odb $(ECO)/eco_setup.spef flow/eco.tcl $(SESSION)" \
 	  env RLU_ECO_STEP=hold $(OPENROAD) flow/eco.tcl
 
+# hold misses left after the swaps: a delay cell ahead of each capturing pin, its nets routed again
+eco-hold: eco
+	$(STAGE) eco-hold-cells $(PNR)/5_5_eco_hold.odb "$(PNR)/5_4_eco.odb $(ECO)/route.spef flow/eco_hold_cells.tcl $(SESSION)" \
+	  $(OPENROAD) flow/eco_hold_cells.tcl
+
 # fill, final database, DEF, netlists and GDS
-final: eco
-	$(STAGE) final $(PNR)/6_final.odb "$(PNR)/5_4_eco.odb flow/final.tcl $(SESSION)" \
+final: eco-hold
+	$(STAGE) final $(PNR)/6_final.odb "$(PNR)/5_5_eco_hold.odb flow/final.tcl $(SESSION)" \
 	  $(OPENROAD) flow/final.tcl
 	$(STAGE) gds $(PNR)/6_final.gds "$(PNR)/6_final.def flow/stream_gds.py" \
 	  $(PYTHON_EXE) flow/stream_gds.py $(PNR)/6_final.def $(PNR)/6_final.gds
