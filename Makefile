@@ -121,14 +121,15 @@ eco-reroute: eco
 	$(STAGE) eco-hold $(PNR)/5_4_eco_routed.odb "$(PNR)/5_4_eco_setup.odb $(ECO)/eco_setup.spef flow/eco.tcl $(SESSION)" \
 	  env RLU_ECO_STEP=hold $(OPENROAD) flow/eco.tcl
 
-# hold misses left after the swaps: a delay cell ahead of each capturing pin, its nets routed again
+# hold misses left after the swaps: a delay cell ahead of each capturing pin, its nets routed again,
+# outside the main line: on R18 its incremental detailed route did not converge (runs/r18_rtl.rst)
 eco-hold: eco
 	$(STAGE) eco-hold-cells $(PNR)/5_5_eco_hold.odb "$(PNR)/5_4_eco.odb $(ECO)/route.spef flow/eco_hold_cells.tcl $(SESSION)" \
 	  $(OPENROAD) flow/eco_hold_cells.tcl
 
 # fill, final database, DEF, netlists and GDS
-final: eco-hold
-	$(STAGE) final $(PNR)/6_final.odb "$(PNR)/5_5_eco_hold.odb flow/final.tcl $(SESSION)" \
+final: eco
+	$(STAGE) final $(PNR)/6_final.odb "$(PNR)/5_4_eco.odb flow/final.tcl $(SESSION)" \
 	  $(OPENROAD) flow/final.tcl
 	$(STAGE) gds $(PNR)/6_final.gds "$(PNR)/6_final.def flow/stream_gds.py" \
 	  $(PYTHON_EXE) flow/stream_gds.py $(PNR)/6_final.def $(PNR)/6_final.gds

@@ -1,7 +1,7 @@
 # Final stage of rlu: filler and decap cells, supply connections, final database, DEF and netlists
 
 set platform $::env(FLOW_HOME)/platforms/asap7
-set input build/pnr/5_5_eco_hold.odb
+set input build/pnr/5_4_eco.odb
 if {[info exists ::env(RLU_FINAL_INPUT)]} { set input $::env(RLU_FINAL_INPUT) }
 set output_dir build/pnr
 if {[info exists ::env(RLU_FINAL_DIR)]} { set output_dir $::env(RLU_FINAL_DIR) }
