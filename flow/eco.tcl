@@ -178,6 +178,49 @@ proc vt_hold_repair {} {
   }
 }
 
+# A hold miss left after that is tried at its capturing flop, moved from LVT to RVT. In the kit's
+# SDFHx1 the slower flavour has the shorter hold time: on R18's route the swap took 4.8 ps off the miss
+# into lane 1's port_seq[3] at FF, where no cell of the path could be made slower. The swap stays only
+# if the miss shrinks and every pin of the flop keeps the vt step's setup margin at SS.
+proc capture_flop_repair {} {
+  global eco_vt_setup_margin
+  set misses {}
+  foreach end [find_timing_paths -path_delay min -scenes FF -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+    lappend misses [get_full_name [$end pin]] [$end slack]
+  }
+  set swapped 0
+  foreach {pin_name before} $misses {
+    set inst [[get_pins $pin_name] instance]
+    set master [get_name [$inst liberty_cell]]
+    if {![regexp {^((SDFH|DFFH).*_ASAP7_75t_)L$} $master -> stem]} continue
+    set original {}
+    set slower {}
+    foreach lib_cell [get_lib_cells -quiet */${stem}L] {
+      if {[string match *_SS_* [get_name [$lib_cell liberty_library]]]} { set original $lib_cell }
+    }
+    foreach lib_cell [get_lib_cells -quiet */${stem}R] {
+      if {[string match *_SS_* [get_name [$lib_cell liberty_library]]]} { set slower $lib_cell }
+    }
+    if {$original eq "" || $slower eq ""} continue
+    replace_cell $inst $slower
+    set after [get_property [get_pins $pin_name] slack_min]
+    set setup_slack 1.0
+    foreach pin [get_pins -of_objects $inst] {
+      if {[get_property $pin direction] ni {input output}} continue
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack < $setup_slack} { set setup_slack $slack }
+    }
+    if {$after > $before && $setup_slack >= $eco_vt_setup_margin * 1e-12} {
+      incr swapped
+      puts [format "ECO capture flop: %s to %s, hold %.1f to %.1f ps" [get_full_name $inst] [get_name $slower] \
+        [expr {$before * 1e12}] [expr {$after * 1e12}]]
+    } else {
+      replace_cell $inst $original
+    }
+  }
+  puts "ECO capture flop: [expr {[llength $misses] / 2}] hold misses, $swapped flops made slower"
+}
+
 # Setup misses at SS through hold cells. The hold repair's delay cell, HB4xp67, gives about 30 ps at
 # FF and about 280 ps at SS with a 250 ps slew, and the vt step keeps hold cells as they are. On R16
 # the only setup misses left on the route's extraction ran from ack inputs through such a cell into
@@ -247,6 +290,7 @@ if {$step eq "setup"} {
 } elseif {$step eq "vt-hold"} {
   hold_cell_setup_repair
   vt_hold_repair
+  capture_flop_repair
 } elseif {$step eq "vt"} {
   # Flavours of one cell share their layout but for the threshold implant, so a swap keeps every wire
   # and the step needs no routing. Every other move is barred, and every violating endpoint is taken.
