@@ -181,9 +181,11 @@ proc vt_hold_repair {} {
 # A hold miss left after that is tried at its capturing flop, moved from LVT to RVT. In the kit's
 # SDFHx1 the slower flavour has the shorter hold time: on R18's route the swap took 4.8 ps off the miss
 # into lane 1's port_seq[3] at FF, where no cell of the path could be made slower. The swap stays only
-# if the miss shrinks and every pin of the flop keeps the vt step's setup margin at SS.
+# if the miss shrinks and every pin of the flop keeps 10 ps of setup slack at SS. The flop's clock to
+# output grows by about 30 ps, and R18's flop kept 11.2 ps on the path it launches.
+set eco_flop_setup_margin 10
 proc capture_flop_repair {} {
-  global eco_vt_setup_margin
+  global eco_flop_setup_margin
   set misses {}
   foreach end [find_timing_paths -path_delay min -scenes FF -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
     lappend misses [get_full_name [$end pin]] [$end slack]
@@ -210,11 +212,13 @@ proc capture_flop_repair {} {
       set slack [get_property $pin slack_max]
       if {$slack ne "" && $slack < $setup_slack} { set setup_slack $slack }
     }
-    if {$after > $before && $setup_slack >= $eco_vt_setup_margin * 1e-12} {
+    if {$after > $before && $setup_slack >= $eco_flop_setup_margin * 1e-12} {
       incr swapped
       puts [format "ECO capture flop: %s to %s, hold %.1f to %.1f ps" [get_full_name $inst] [get_name $slower] \
         [expr {$before * 1e12}] [expr {$after * 1e12}]]
     } else {
+      puts [format "ECO capture flop: %s kept, hold %.1f to %.1f ps, setup %.1f ps" [get_full_name $inst] \
+        [expr {$before * 1e12}] [expr {$after * 1e12}] [expr {$setup_slack * 1e12}]]
       replace_cell $inst $original
     }
   }
