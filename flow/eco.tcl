@@ -188,7 +188,7 @@ proc capture_flop_repair {} {
   global eco_flop_setup_margin
   set misses {}
   foreach end [find_timing_paths -path_delay min -scenes FF -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
-    lappend misses [get_full_name [$end pin]] [$end slack]
+    lappend misses [get_full_name [$end pin]] [expr {[$end slack] * 1e12}]
   }
   set swapped 0
   foreach {pin_name before} $misses {
@@ -205,20 +205,21 @@ proc capture_flop_repair {} {
     }
     if {$original eq "" || $slower eq ""} continue
     replace_cell $inst $slower
+    # pin slacks read in the SDC's unit, ps
     set after [get_property [get_pins $pin_name] slack_min]
-    set setup_slack 1.0
+    set setup_slack 1e6
     foreach pin [get_pins -of_objects $inst] {
       if {[get_property $pin direction] ni {input output}} continue
       set slack [get_property $pin slack_max]
       if {$slack ne "" && $slack < $setup_slack} { set setup_slack $slack }
     }
-    if {$after > $before && $setup_slack >= $eco_flop_setup_margin * 1e-12} {
+    if {$after > $before && $setup_slack >= $eco_flop_setup_margin} {
       incr swapped
       puts [format "ECO capture flop: %s to %s, hold %.1f to %.1f ps" [get_full_name $inst] [get_name $slower] \
-        [expr {$before * 1e12}] [expr {$after * 1e12}]]
+        $before $after]
     } else {
       puts [format "ECO capture flop: %s kept, hold %.1f to %.1f ps, setup %.1f ps" [get_full_name $inst] \
-        [expr {$before * 1e12}] [expr {$after * 1e12}] [expr {$setup_slack * 1e12}]]
+        $before $after $setup_slack]
       replace_cell $inst $original
     }
   }
