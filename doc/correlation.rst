@@ -250,6 +250,12 @@ percentiles 0.781 and 1.425 (M2 1.058, M3 0.967, M4 1.019, M5 1.010, M6
 0.990, M7 0.783 as medians). Global-route WNS was -5.3 ps and sign-off's
 +6.3 ps, 11.6 ps apart, across the ECO's 35 flavour swaps.
 
+Run R18 (the RTL of 637a804, built from an empty build folder) gave a
+seventh: 40.7% of 7,906 nets within 10%, median 0.997, 10th and 90th
+percentiles 0.786 and 1.422 (M2 1.143, M3 0.962, M4 1.017, M5 0.998, M6
+0.964, M7 0.865 as medians). Global-route WNS was +0.9 ps and sign-off's
++0.4 ps, 0.5 ps apart, across the ECO's 14 flavour swaps.
+
 The placement estimate had its own error, which R07 showed. Its signal wires
 use the mean of the fitted M2 to M7 figures along Steiner trees, and the
 same netlist read -53.9 ps at SS with that estimate and -134.5 ps once

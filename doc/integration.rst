@@ -123,9 +123,8 @@ L, so they end 1.08 um short of the die edges and of the notch. The kit gives
 M8 and M9 no resistance, so the block's IR analysis takes 0.01 kohm/um for
 both.
 
-At the routed sign-off of R07 on this outline, static IR was 0.96% on VDD
-and 1.67% on VSS at 88.6 mW, against a limit of 2%. The first cut of R05,
-with the grid before it was strengthened, read 2.61% and 3.16%.
+At the routed sign-off of R18 on this outline, static IR was 0.96% on VDD
+and 1.17% on VSS at 88.6 mW, against a limit of 2%.
 
 Clocks
 ------
@@ -148,9 +147,10 @@ Inside, both trees start at the south-edge pins. The tree stage brings
 cfg_clk's mean register arrival within 15 ps of core_clk's (half the 30 ps
 the specification allows) with a chain of clock buffers at its root, and
 hangs every macro clock pin on its own buffer so that the macros are clocked
-60 ps ahead of the flops' mean. At R07's sign-off the mean arrivals were
-312.8 ps (core_clk) and 324.3 ps (cfg_clk) at SS, 249.1 and 252.2 ps at TT,
-and 216.3 and 213.3 ps at FF, with 37.9 ps of port skew.
+60 ps ahead of the flops' mean. On the extraction of R18's sign-off the mean
+register arrivals were 319.1 ps (core_clk) and 325.9 ps (cfg_clk) at SS, 251.0
+and 248.5 ps at TT, and 215.9 and 205.4 ps at FF, with 31.2 ps of port skew
+at SS.
 
 Resets
 ------
@@ -193,8 +193,18 @@ location after global placement, so chain lengths change from run to run.
 * Each scan flop passes on its inverted output (QN), so a chain of odd length
   inverts what is shifted in.
 
-In R07, chains 0 to 6 were on core_clk with 923 or 924 flops each, and chain
-7 on cfg_clk with 103 flops, 6,568 in all. Chains 1, 3, 5 and 7 inverted.
+In R18 the chains, as the tree stage stitched them again, are:
+
+======== ========= ====== ===================================
+Chain    Clock     Flops  ``scan_out`` against ``scan_in``
+======== ========= ====== ===================================
+0, 2, 4  core_clk  988    as shifted in (even length)
+1, 3, 5  core_clk  989    inverted (odd length)
+6        core_clk  988    as shifted in
+7        cfg_clk   107    inverted
+======== ========= ====== ===================================
+
+That is 7,026 flops in all.
 
 Port budgets
 ------------
@@ -202,7 +212,7 @@ Port budgets
 Each budget is the time taken outside the block, counted from the clock's mean
 arrival at the block's registers. The constraints refer every delay to the
 clock pin of the register nearest that mean. A chip-level path therefore sees
-the block's own insertion delay (about 313 ps at SS in R07) between the clock
+the block's own insertion delay (about 319 ps at SS in R18) between the clock
 pin and the reference. Every input is driven by a BUFx4_ASAP7_75t_R, every
 output drives 10 fF, and every minimum delay is 0.
 
@@ -230,14 +240,17 @@ and that of ``scan_in`` matter only to the implementation flow.
 Views
 -----
 
-``make views`` writes the hand-off views from the routed database:
+``make views`` writes the hand-off views from the routed database, each
+corner's in a session of its own:
 
 =================================== ==========================================================
 View                                Contents
 =================================== ==========================================================
+``rlu.gds``                         layout, a copy of the final GDS
 ``rlu.lef``                         abstract with every pin, and VDD and VSS
-``rlu.v``                           netlist without taps and fillers
-``rlu.spef``                        one extraction with the platform's OpenRCX rules
+``rlu.v``, ``rlu_pg.v``             netlist without taps and fillers, without and with
+                                    supply pins
+``rlu_SS.spef``, ``rlu_FF.spef``    extraction with the platform's OpenRCX rules, one a corner
 ``rlu_SS.lib``                      func-mode timing model at SS (0.63 V, 100 C), for setup
 ``rlu_FF.lib``                      func-mode timing model at FF (0.77 V, 0 C), for hold
 ``rlu_func.sdc``, ``rlu_shift.sdc`` each mode's constraints as one file
@@ -245,8 +258,8 @@ View                                Contents
 
 The SRAM macros have a typical view only, and both models take it with a
 10% derate each way on its delays and checks. Every macro path in the SS
-and FF models is therefore an estimate. The two models share the one SPEF,
-because the kit's extraction rules have a single corner.
+and FF models is therefore an estimate. The kit's extraction rules have a
+single corner, so the two SPEFs carry the same values.
 
 What the views leave out:
 
@@ -263,5 +276,6 @@ What the views leave out:
 * The flattened constraints still source the sign-off tool's
   ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, so they read only where
   that tool is installed.
-* The views of R07 were read back by each consuming tool, but never by a
-  chip-level run. R07 is not signed off (see the README).
+* The views of R18 were read back by each consuming tool, but never by a
+  chip-level run. R18 is not signed off: two of the project's own checks
+  fail (see the README).

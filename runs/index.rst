@@ -64,6 +64,12 @@ R17 e7439c0 cts      -3.2      -7.1     +8.3      n/a n/a      R16's placement
             route    n/a       n/a      n/a       0   0        604,006 um of wire
             eco      +1.4      0        +0.9 (FF) n/a n/a      35 flavour swaps
             sign-off +6.3      0        +0.9 (FF) 0   n/a      65,016 cells, 51.4%
+R18 637a804 place    +0.1      0        not run   n/a not run  RTL with four mends
+            cts      +0.9      0        -9.7      n/a n/a      empty build folder
+            grt      +0.9      0        -0.4      n/a 0        2,270 hold buffers
+            route    n/a       n/a      n/a       0   0        624,499 um of wire
+            eco      +7.9      0        -5.7 (FF) n/a n/a      14 flavour swaps
+            sign-off +0.4      0        +0.3 (FF) 0   n/a      68,389 cells, 52.4%
 === ======= ======== ========= ======== ========= === ======== ===================
 
 
@@ -100,6 +106,10 @@ R17 is R16's placement with a new tree, in which the ``log_end`` launch
 registers are grouped by distance and cfg_clk is aimed at core_clk's mean,
 routed again through the same ECO (``runs/r17_tree.rst``).
 
+R18 is the RTL of commit 637a804, with the mends of four faults at the ports,
+built by the same flow from an empty build folder at 8 threads
+(``runs/r18_rtl.rst``).
+
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
-(R17, at commit 7b432b5). It is written by ``signoff run signoff/rlu.toml --record`` and is not
+(R18, at commit fd1d2c7). It is written by ``signoff run signoff/rlu.toml --record`` and is not
 edited by hand.
