@@ -109,7 +109,7 @@ bench run.
   carried onto the routed database by odb in a stage of their own. A hold
   miss that no swap can mend gets a delay cell in the next stage
   (`flow/eco_hold_cells.tcl`), whose incremental detailed route still takes
-  pin access and passes over the whole die: on R18 it held 246 to 249 spacing violations on M1 and M2 over three iterations and was stopped, so `make eco-hold` stays outside the main line. The sizing and
+  pin access and passes over the whole die: run at commit e28cb66 on R18, it held 246 to 249 spacing violations on M1 and M2 over three iterations and was stopped, so `make eco-hold` stays outside the main line and CI. The sizing and
   buffering ECO with incremental routing (`make eco-reroute`) has not
   completed a run.
 - `repair_timing -setup` crashed without `-verbose` in three trials, and stops
