@@ -208,6 +208,9 @@ core_clk's mean at SS, FF and TT, and three misses of its own plan: the
 leads of log banks 0, 2 and 3 at SS are 78.7, 76.6 and 76.4 ps against
 60 +- 15 (53.1, 49.2 and 47.9 ps on the tree's placement estimate).
 
-Not run on R18: ``signoff run --release``, a tree that corrects the estimate
-of long clock wires, ``make check-cases`` and ``make check-cases-routed``
-(the new reset X bad case was run by itself and fails as it must).
+``make check-cases`` and ``make check-cases-routed`` ran on R18's databases
+after the sign-off: every own check failed on its bad case, the new reset X
+case in the ``core_first`` order alone, so both targets passed.
+
+Not run on R18: ``signoff run --release``, and a tree that corrects the
+estimate of long clock wires.
