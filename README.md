@@ -132,9 +132,13 @@ bench run.
   has no layout for the SRAM macros, so they are empty cells in the GDS and
   sign-off checks them as black boxes.
 - CI keeps to about 20 minutes: the landings of the last two sessions passed
-  in 1,100 and 1,152 s. The power grid's connectivity check (about 190 s on
-  one core) runs on one core beside global placement, which takes the other
-  cores up to 14, and timing-driven global placement is the longest step.
+  in 1,100 and 1,152 s. A run of `.ci/run` at commit 167e0b1 from a clean
+  clone with an empty HOME passed in 468 s on this machine (synthesis 83 s,
+  global placement 291 s, early sign-off 64 s), with `make check-cases` and
+  `make check-cases-routed` running beside it for its first eight minutes.
+  The power grid's connectivity check runs on one core beside global
+  placement, which takes the other cores up to 14, and timing-driven global
+  placement is the longest step.
 
 ## Release 1.0
 
