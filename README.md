@@ -135,7 +135,7 @@ bench run.
   in 1,100 and 1,152 s. A run of `.ci/run` at commit 167e0b1 from a clean
   clone with an empty HOME passed in 468 s on this machine (synthesis 83 s,
   global placement 291 s, early sign-off 64 s), with `make check-cases` and
-  `make check-cases-routed` running beside it for its first eight minutes.
+  `make check-cases-routed` running beside it for about three minutes.
   The power grid's connectivity check runs on one core beside global
   placement, which takes the other cores up to 14, and timing-driven global
   placement is the longest step.
