@@ -212,5 +212,13 @@ leads of log banks 0, 2 and 3 at SS are 78.7, 76.6 and 76.4 ps against
 after the sign-off: every own check failed on its bad case, the new reset X
 case in the ``core_first`` order alone, so both targets passed.
 
-Not run on R18: ``signoff run --release``, and a tree that corrects the
-estimate of long clock wires.
+With the release bars, ``signoff run signoff/rlu.toml --release -j 12`` ran at
+commit 51e377f on the same database, in a folder of its own and without
+``--record``:
+
+::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS rlu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Not run on R18: a tree that corrects the estimate of long clock wires.

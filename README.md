@@ -148,8 +148,10 @@ and view stages run again inside `make signoff` at e5c4071 and read back
 there, and signed off by `make signoff` at fd1d2c7 with the figures above. Sign-off's own verdict is
 `SIGNOFF PASS rlu: 28 passed`, but R18 is **not signed off**, because the RC
 correlation check and the own clock report fail as listed.
-`signoff run --release` was not run on R18. No tag of that name exists in
-this repository.
+`signoff run signoff/rlu.toml --release -j 12` then ran at commit 51e377f on
+the same database, in a folder of its own and without `--record`:
+`SIGNOFF PASS rlu: 29 passed` (the record check compared `runs/signoff.csv`
+and passed). No tag of that name exists in this repository.
 
 ## Using it
 
