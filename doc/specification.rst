@@ -539,11 +539,16 @@ record per two cycles, which the workload run reports as
 Under full live load a live write holds one log bank for two cycles, so in
 every cycle three of the four banks are free. A context that runs one bank
 behind the live writes reads a beat every cycle, and the retransmit bus
-carries one beat per cycle while ``rtx_ready`` is high. That is twice the
-required beat per two cycles. A context slowed by ``rtx_ready`` can meet the
-live write again. It then loses at most two cycles, and only after the live
-writes have gained three records on it, so the rate stays well above one beat
-per two cycles. The workload run reports it as ``cycles_per_rtx_beat``.
+carries one beat per cycle while ``rtx_ready`` is high. A context slowed by
+``rtx_ready`` can meet the live write again. It then loses at most two
+cycles, and only after the live writes have gained three records on it.
+
+With several contexts, a record whose first beat is read just before the live
+write reaches its bank waits two cycles for its second beat. The scheduler
+sees each bank only one cycle ahead, so this happens when the retransmit
+records run one cycle out of step with the live records. The rate can then
+fall to about one beat per 1.9 cycles, still at least one beat per two
+cycles. The workload run reports the rate as ``cycles_per_rtx_beat``.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~

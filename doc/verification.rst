@@ -527,6 +527,10 @@ Not checked
 * The W1C race is driven with events in every cycle around the clear, not
   aligned to one cycle, because the cycle in which the write acts is not
   visible.
+* The slowest retransmit rate. The workload run measures the rate in the step
+  that its traffic happens to take with the live records (1.048 cycles per
+  beat). Several contexts one cycle out of step, which the specification
+  gives as the slow case under Throughput, are not driven against the limit.
 * Reset lengths above the minimum, and resets shorter than the minimum.
 * Whether a stale bitmap bit would survive scan shift: the bench does not
   shift.

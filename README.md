@@ -75,7 +75,7 @@ bench run.
 | Live latency, port to port | at most 5 cycles | 4 | bench `latency` |
 | Ack to its commit leaving | at most 12 cycles | 8 when the lane moves the frontier, 12 through a merge job | bench `latency` |
 | Records | one per two cycles | 2.0 cycles per record | bench `workload` |
-| Retransmit under full live load | a beat per two cycles | 1.048 cycles per beat | bench `workload` |
+| Retransmit under full live load | a beat per two cycles | 1.048 cycles per beat in the workload; about 1.9 at worst with several contexts (1.86 with seven contexts one cycle out of step with the live records) | bench `workload`; a directed simulation of the RTL of 637a804, outside the bench |
 | Cells | about 47,000 (sign-off's size check fails above 1.5 times that, 70,500) | 51,621 after synthesis as sign-off counts them (buffers and ties aside), 68,389 placed and routed (2,270 hold buffers at global route) | sign-off, `check_floorplan.tcl` |
 | SLVT share | at most 35% of cells | 24.9% routed, after the ECO's swaps | `check_floorplan.tcl` |
 | Utilization of the L | 52% routed | 52.4% | `check_floorplan.tcl` |
