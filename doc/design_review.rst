@@ -58,7 +58,8 @@ plan.
      - Every window check is a distance from the log base modulo 2^48, and
        the base is the lowest of the offsets from the previous base. The ack
        check was later refined by R3.
-     - ``+test=stale`` (duplicate and stale acks), ``+test=wrap`` (starts 300
+     - ``+test=stale`` (duplicate and stale acks, and stale acks at every
+       distance up to 449 below the frontier), ``+test=wrap`` (starts 300
        below 2^48 and crosses the wrap)
    * - D5
      - With two contexts, replicas 1 and 2 ask for 512 records from 1150

@@ -156,11 +156,15 @@ Runs
        ``QUORUM`` 3 with only two other replicas past them. The same after a
        cfg reset, a core reset, both resets, and after disabling and enabling
        the replica. An ack with its base behind the log base. Stale and
-       duplicate acks from a replica that decides the commit point.
+       duplicate acks from a replica that decides the commit point. Then,
+       twice, one replica holds the base at a 512-aligned X while the other
+       five sit at X + 449 and ack every B from X + 448 down to X with an
+       empty bitmap (replica 0 holds the base first, then replica 5).
      - No commit at 613 to 615 (and the later laps) without real holders,
        the frontier register at B, the bits of an ack behind the base applied
        without error and the last commits released, no change from stale
-       acks one and two laps back or 900 below the base
+       acks one and two laps back or 900 below the base, and every
+       ``FRONTIER`` still at X + 449 after the acks at each distance below it
      - D2, D4, R2, R3
    * - ``wrap``
      - Traffic from 300 below 2^48 to 900 above it, with losses, a burst
@@ -753,6 +757,23 @@ All twelve runs             200,904 cycles             210,524 cycles
 Coverage then reaches 100 % of lines (674 of 674) and 99.7 % of branches
 (324 of 325), and the twelve runs take 1.7 s together (Verilator's wall
 time), against the limit of 40 s.
+
+A fault outside the draw also passed all twelve runs. In ``rlu_lead_match``
+the high half's less compare took bits 5 to 3 where bits 8 to 6 belong, so
+with bits 10 and 9 equal, a B in a lower block than the frontier but at a
+higher position in its block read as above the frontier, and the lane walked
+from B and moved the frontier back to it. No run sent such an ack. D4's
+stale ack in the ``stale`` run, B = base + 20 with the frontier at base + 50,
+fell in the frontier's own block, because the base sat at position 58 of its
+block, and there the lane walks from the frontier. The ``stale`` run now ends
+with the stale acks at every distance below the frontier (see Runs). On the
+fault it stops at the first ack below the frontier's block whose position
+lies above the frontier's, with ``FRONTIER(1) 31091095361983, expected
+31091095361985`` (X + 447 against X + 449, seed 4). With the sweep, the
+mutants check (default seed) draws the same mutants and gives the same
+verdicts, coverage stays at 100 % of lines (674 of 674) and 99.7 % of
+branches (324 of 325), and the twelve runs take 215,302 cycles (210,524
+before) and 1.4 s of Verilator's wall time.
 
 Earlier draws left other survivors, and each check written for them was seen
 to fail on its mutant:

@@ -1894,6 +1894,46 @@
       expect_frontier(4, base + 48'd50, "stale acks");
       set_quorum(3);
       settle("D4");
+
+      // stale acks at every distance below the frontier, in every lane
+      stale_sweep(0);
+      stale_sweep(5);
+    endtask
+
+    // The holder keeps the log base at a 512-aligned X, and the other replicas sit at X + 449 and
+    // then ack each B from X + 448 down to X with an empty bitmap. None of these acks may move a
+    // frontier. X + 449 lies in block 7 of its 512 at position 1, so the sweep passes every lower
+    // block with positions both above and below the frontier's.
+    task stale_sweep(int holder);
+      seq_t x;
+      seq_t frontier;
+      string what;
+
+      replicas_manual();
+      all_ack(model.next_seq);
+      x = {model.next_seq[47:9], 9'd0} + 48'd512;
+      if (sdiff(x, model.next_seq) > 256) begin
+        send_records(256);
+        all_ack(model.next_seq);
+      end
+      fill_to(x);
+      all_ack(x);
+      wait_cycles(30);
+
+      frontier = x + 48'd449;
+      what = $sformatf("stale acks below FRONTIER %0d, log base held by replica %0d", frontier, holder);
+      send_records(460);
+      all_ack(frontier, holder);
+      wait_cycles(30);
+      for (int d = 448; d >= 0; d--)
+        for (int r = 0; r < REPLICAS; r++)
+          if (r != holder)
+            send_ack(r, x + 48'(d));
+      scripts_drain();
+      wait_cycles(40);
+      for (int r = 0; r < REPLICAS; r++)
+        expect_frontier(r, r == holder ? x : frontier, what);
+      settle(what);
     endtask
 
     // R1 and the protocol model's counterexamples, at S = 2^48 - 320 so that
