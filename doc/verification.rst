@@ -758,22 +758,21 @@ Coverage then reaches 100 % of lines (674 of 674) and 99.7 % of branches
 (324 of 325), and the twelve runs take 1.7 s together (Verilator's wall
 time), against the limit of 40 s.
 
-A fault outside the draw also passed all twelve runs. In ``rlu_lead_match``
-the high half's less compare took bits 5 to 3 where bits 8 to 6 belong, so
-with bits 10 and 9 equal, a B in a lower block than the frontier but at a
-higher position in its block read as above the frontier, and the lane walked
-from B and moved the frontier back to it. No run sent such an ack. D4's
-stale ack in the ``stale`` run, B = base + 20 with the frontier at base + 50,
-fell in the frontier's own block, because the base sat at position 58 of its
-block, and there the lane walks from the frontier. The ``stale`` run now ends
-with the stale acks at every distance below the frontier (see Runs). On the
-fault it stops at the first ack below the frontier's block whose position
-lies above the frontier's, with ``FRONTIER(1) 31091095361983, expected
-31091095361985`` (X + 447 against X + 449, seed 4). With the sweep, the
-mutants check (default seed) draws the same mutants and gives the same
-verdicts, coverage stays at 100 % of lines (674 of 674) and 99.7 % of
-branches (324 of 325), and the twelve runs take 215,302 cycles (210,524
-before) and 1.4 s of Verilator's wall time.
+The stale acks at every distance below the frontier, at the end of the
+``stale`` run, catch a fault outside the draw: a high half in
+``rlu_lead_match`` whose less compare takes bits 5 to 3 where bits 8 to 6
+belong. With bits 10 and 9 of B and f equal, a B in a lower block than f at a
+higher position in its block then reads as above f, and the lane walks from B
+and moves the frontier back to it. The run stops at the first such B with
+``FRONTIER(1) 31091095361983, expected 31091095361985`` (X + 447 against
+X + 449, seed 4). With the first sweep taken out, the second (replica 5
+holding the base) stops on FRONTIER(0) in the same way. Neither the other
+eleven runs nor the rest of the ``stale`` run show the fault. D4's stale ack
+(B = base + 20, f = base + 50) lies in f's own block with seed 4, where the
+lane walks from f. With the sweep, the mutants check (default seed) draws the
+same mutants and gives the same verdicts, coverage is 100 % of lines (674 of
+674) and 99.7 % of branches (324 of 325), and the twelve runs take 215,302
+cycles and 1.4 s of Verilator's wall time.
 
 Earlier draws left other survivors, and each check written for them was seen
 to fail on its mutant:
